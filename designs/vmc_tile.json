@@ -1,0 +1,19 @@
+{
+  "top": "vmc_tile",
+  "files": [],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 0.9042, "target_ns": 0.9042},
+    {"port": "ring_clk", "period_ns": 5.0, "target_ns": 5.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": true}],
+  "bench": null,
+  "spec": "doc/specification.rst",
+  "model": "model/vmc_hash.py",
+  "macros": ["fakeram7_256x32"],
+  "platform": "asap7",
+  "flow": {"config": "flow/tile/config.mk", "sdc": ["constraints/vmc_tile_func.sdc"]},
+  "goal": {"figure": "bench_fft_cycles", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
