@@ -7,6 +7,8 @@
 # and uses only bitwise operations and arithmetic, so one code path serves
 # the scalar reference and the vectorised proof.
 
+import functools
+
 LANES = 16
 ADDRESS_BITS = 12
 ADDRESS_MASK = (1 << ADDRESS_BITS) - 1
@@ -26,6 +28,7 @@ def apply_matrix(columns, value):
     return result
 
 
+@functools.lru_cache(maxsize=None)
 def inverse_columns(columns):
     images = {apply_matrix(columns, value): value for value in range(16)}
     if len(images) != 16:

@@ -9,6 +9,7 @@
 # cross. The write network (lanes to banks) runs stages 0, 1, 2, 3 and the
 # read network (banks to lanes) runs 3, 2, 1, 0 with the same 32 bits.
 
+import functools
 import sys
 
 import numpy as np
@@ -114,6 +115,7 @@ def lane_banks(stride_low, rev, fold_value, columns=HASH_COLUMNS):
     return [apply_matrix(columns, lane_fold(lane, stride_low, rev) ^ fold_value) for lane in range(LANES)]
 
 
+@functools.lru_cache(maxsize=None)
 def net_controls(stride_low, rev, fold_value, columns=HASH_COLUMNS):
     controls, conflict = trace_controls(lane_banks(stride_low, rev, fold_value, columns), WRITE_ORDER)
     return controls

@@ -23,8 +23,8 @@ module vmc_bank_agen #(
 
   logic [3:0]  base_fold;
   logic [3:0]  offset;
-  logic [11:0] spread;
-  logic [11:0] mask;
+  logic [7:0]  spread;
+  logic [7:0]  mask;
   logic [3:0]  rotated;
 
   // Fold offset of the lane held here
@@ -36,9 +36,9 @@ module vmc_bank_agen #(
   // already reversed, at the fold positions of stride and stage, so masking
   // it with the two shifted pairs gives the lane's address offset without
   // the lane index.
-  assign spread = {offset, offset, offset};
-  assign mask   = (12'd3 << stride) | (12'd3 << stage);
-  assign row    = base[11:4] ^ (spread[11:4] & mask[11:4]);
+  assign spread = {offset, offset};
+  assign mask   = 8'((12'd3 << stride) >> 4) | 8'((12'd3 << stage) >> 4);
+  assign row    = base[11:4] ^ (spread & mask);
 
   // Lane index
   always_comb begin
