@@ -257,13 +257,13 @@ each as four beats (beat j carries lanes 4j to 4j+3), with ``egr_last`` high
 on the last beat of the last line. Line k is the read request below, where n
 is ``EGR_ORDER.size`` and the base is taken modulo 4096.
 
-=================  ======  ======  ===  =====================================
-Order              Stride  Stage   Rev  Base of line k
-=================  ======  ======  ===  =====================================
-natural (0)        0       2       0    ``EGR_BASE + 16k``
-digit-reversed (1) n-2     n-4     0    ``EGR_BASE ^ drev_n(16k)``
-bit-reversed (2)   n-2     n-4     1    ``EGR_BASE ^ brev_n(16k)``
-=================  ======  ======  ===  =====================================
+====================  ======  ======  ===  ==================================
+Order                 Stride  Stage   Rev  Base of line k
+====================  ======  ======  ===  ==================================
+natural (0)           0       2       0    ``EGR_BASE + 16k``
+digit-reversed (1)    n-2     n-4     0    ``EGR_BASE ^ drev_n(16k)``
+bit-reversed (2)      n-2     n-4     1    ``EGR_BASE ^ brev_n(16k)``
+====================  ======  ======  ===  ==================================
 
 ``brev_n`` reverses the n low bits. ``drev_n`` reverses the order of the
 radix-4 digits of the n low bits, counted from bit 0; when n is odd, the
@@ -437,7 +437,7 @@ The cluster station (hop 0) holds the MBIST controller and spine counters.
 ======  ================  ======  ======  ========================================
 Addr    Name              Access  Reset   Fields
 ======  ================  ======  ======  ========================================
-0x00    ``ID``            R       0x564D4300 + TILES
+0x00    ``ID``            R       --      0x564D4300 + ``TILES``
 0x01    ``BIST_CONTROL``  W       --      writing bit 0 = 1 starts MBIST if idle
 0x02    ``BIST_STATUS``   R       0x0     bit 0 running, bit 1 done
 0x03    ``BIST_CYCLES``   R       0x0     clk cycles of the last run
