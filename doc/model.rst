@@ -122,3 +122,160 @@ The following commands run the proof and the check.
    make model
    make model-rtl
    python3 model/check_rtl.py --vectors FILE --simulator icarus
+
+4. Transaction model
+====================
+
+``model/vmc_tile_model.py`` models one ``vmc_tile`` at its ports, cycle by
+cycle. Each call of ``Tile.step`` is one rising edge of ``clk``: it takes the
+inputs sampled at that edge and returns the registered outputs driven after
+it. A lane request is a bundle of buffer, base, stride, stage, rev and 16
+lane words. Each buffer is held as 16 banks of 256 rows. Write data passes
+the write network of section 1 into the banks at the row that each bank
+generates, and read data returns through the mirrored read network, so every
+word of the model passes the proven hash and networks. Register accesses
+pass a crossing of fixed depth into the ``clk`` domain. A small MBIST
+controller drives the ``bist_*`` ports with March C- on both backgrounds.
+
+4.1 Modelled behaviour
+----------------------
+
+The following table lists what the model covers, against the rules of the
+Cotillion-VMC interface specification.
+
+==============================  ==================================================================
+Item                            Modelled as
+==============================  ==================================================================
+Acceptance                      valid at the edge and the ready register driven before it
+Supported rule, rejection       rejected write changes no SRAM, rejected read answers ERR, zero
+Ownership                       release at edge e rejects requests from e, ignored while released;
+                                ``lane_owned`` rises at the edge of the last stream SRAM access
+SRAM edge                       every lane and stream access at edge 3 after its slot
+Same-edge collision             write performed if executed, read ERR and ``COLLIDED``, also when
+                                the write is rejected
+Latency, visibility             response from edge 6; write-to-read distance 1
+Response queue                  8 entries, credit at acceptance, registered ``lane_rd_ready``,
+                                in order, each response once
+Registers                       map, reset values, masks, read-only and unlisted addresses ERROR,
+                                saturating and clearing counters
+Ingress                         4-beat store, lines at ``ING_BASE + 16k``, ``ing_last`` with zero
+                                fill, one ``ing_credit`` pulse a beat, free write slots only
+Egress                          natural, digit- and bit-reversed lines, free read slots only,
+                                4 credits, ``egr_last`` on the last beat
+Engines on one buffer           ingress waits until egress has read its last line
+MBIST                           drain, March C- on all 32 SRAMs, sticky fail flags, stuck bits,
+                                engines paused, lane readies low
+Resets                          both outcomes of the reset table, tile release depth 2
+==============================  ==================================================================
+
+4.2 Left out
+------------
+
+The following table lists what the model leaves out or simplifies.
+
+==============================  ==================================================================
+Item                            Treatment
+==============================  ==================================================================
+Stream slot timing              first free slot; the RTL may take a later one
+Credit round trips              ``ing_credit`` pulses from the edge a line is written;
+                                ``egr_credit`` counted at its edge; spine latency not modelled
+Egress line store               two lines between SRAM read and last beat, an assumed depth
+Beat cycles                     one egress beat an edge when a credit is held
+Ring                            frames, hop counts, station passing and ``ring_clk`` edges not
+                                modelled; a register access is posted, performed 2 ``clk`` edges
+                                later and answered 2 edges after that
+``ring_rst_n`` release depth    not modelled; the ring runs again when its reset is lowered
+MBIST command latency           2 edges from the port to the SRAM, an assumed depth;
+                                ``BIST_CYCLES`` and the cluster registers not modelled
+Cluster                         spine, AXI4-Stream ports, ``ING_DROPPED`` and ``rst_n`` release
+                                depth 7 are outside the tile model
+Scan                            ``scan_*`` and ``test_mode`` not modelled
+==============================  ==================================================================
+
+4.3 Choices
+-----------
+
+Where the interface specification leaves a point open, the model takes the
+choice given in the following table.
+
+==================================  ==============================================================
+Point                               Choice
+==================================  ==============================================================
+Read both rejected and collided     counts in ``REJECTED`` only, once
+Return with no engine armed         ``lane_owned`` rises at edge e+1, requests executed from e+2
+Release while an engine is armed    the release arms only idle engines; an engine still armed on
+                                    the other buffer is not armed again
+Engine finished                     at its last SRAM access; egress beats may still be leaving
+``ing_last``                        ends a line only; the engine still writes ``ING_LINES`` lines
+Beats while no line can be written  held in the 4-beat store
+Line counts above 256               act as 256
+``ING_BASE`` bits 3:0               stored and read back; the engine ignores them
+Invalid ``EGR_ORDER`` fields        stored and read back; the engine reads natural order
+Rejected read latency               answered at edge 6 like an executed read
+``bist_active``                     lane readies low from the edge at which it is sampled
+Engines during MBIST                no new SRAM access; beats already read still leave
+==================================  ==============================================================
+
+4.4 FFT traffic
+---------------
+
+``model/fft_traffic.py`` writes an N-point FFT (N = 2^n, n = 7 to 12) as
+lane requests. Pass p reads buffer p mod 2 and writes the other buffer at the
+same addresses. Radix-4 passes run from stride n-2 down in steps of 2, with
+stage stride+2 where it fits in n bits and stride-2 otherwise. For odd n a
+last radix-2 pass uses stride 0 and stage 2, eight butterflies a request.
+Each pass has N/16 requests, and every request is supported.
+
+The schedule issues one read a cycle. The response shown from edge r+6 is
+taken at edge r+7, the butterfly takes one compute cycle, and the write is
+accepted at edge r+8. The next pass starts when its last write is readable,
+one edge after acceptance. A pass therefore takes N/16 + 6 + 1 + 1 cycles,
+and the same schedule at the limits (read latency 7, write-to-read 5) gives
+the limit of 1,614 cycles. The following table gives the counts.
+
+=======  ======  ========  ==================  =================
+Points   Passes  Requests  Cycles              Limit
+                 a pass    (latency 6, W 1)    (latency 7, W 5)
+=======  ======  ========  ==================  =================
+128      4       8         64                  84
+256      4       16        96                  116
+512      5       32        200                 225
+1024     5       64        360                 385
+2048     6       128       816                 846
+4096     6       256       1,584               1,614
+=======  ======  ========  ==================  =================
+
+Run on the tile model, the 4096-point schedule takes 1,584 cycles from the
+first read to the last write being readable, with no stall. The butterflies
+work on 16-bit I/Q words with twiddles and a scale of 1/radix a pass. The
+model's result equals a direct computation of the same passes, and read out
+by the egress engine in digit-reversed order it matches the DFT over N
+within 4 LSB.
+
+4.5 Self-test
+-------------
+
+``model/test_tile_model.py`` runs 20 directed cases against the model and
+ends with a line ``N passed, N failed``. It exits non-zero on any failure,
+including a case that crashes. With ``--broken collision`` it runs against a
+variant, defined in the test alone, in which the read wins a same-edge
+collision. The following table gives the measured results.
+
+========================================  ===============  ======
+Run                                       Result           Time
+========================================  ===============  ======
+self-test                                 20 passed        4 s
+``--broken collision``                    18 passed,       4 s
+                                          2 failed
+``fft_traffic.py``                        PASS             2 s
+========================================  ===============  ======
+
+In the broken run the cases ``collision_write_wins`` and
+``collision_with_rejected_write`` fail. The following commands run the
+model checks.
+
+.. code-block:: sh
+
+   python3 model/test_tile_model.py
+   python3 model/test_tile_model.py --broken collision
+   python3 model/fft_traffic.py
