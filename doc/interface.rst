@@ -79,6 +79,13 @@ accepts a transfer: ``lane_wr_ready``, ``lane_rd_ready``, ``lane_rsp_valid``,
 ``egr_valid`` are low (``clk`` domain), and ``ring_out_valid`` is low
 (``ring_clk`` domain).
 
+Reset assertion takes effect through the same pipeline: the ports of a
+domain are low at the latest one release depth after the synchronizer's first
+stage (cluster) or the tile's reset port (tile) samples the reset low.
+Frames sent on ``ring_in_`` before the ring domain runs are lost, because
+the ring has no ready. The host sends its first frame at least 4
+``ring_clk`` cycles after the release.
+
 A reset of one domain alone does the following.
 
 ================  ======================================================================
@@ -190,7 +197,14 @@ and the bit-reversed order (stride n-2, stage n-4, rev 1).
 A request is executed when it is supported and the core owns its buffer
 (section 3.5). Otherwise it is rejected: a rejected write changes no SRAM, a
 rejected read returns a response with ``lane_rsp_err`` high and zero data,
-and the register ``REJECTED`` counts it.
+and the register ``REJECTED`` counts it. A read that is rejected and also
+meets a write at the same edge (section 3.3) counts in ``REJECTED`` only.
+
+Sample address ``a`` is stored in bank ``W * f`` at row ``a[11:4]``, where
+``f = a[3:0] ^ a[7:4] ^ a[11:8]`` and W is the matrix over GF(2) with the
+columns 0001, 0011, 0101 and 1111 (bank bit 0 = f0^f1^f2^f3, bit 1 = f1^f3,
+bit 2 = f2^f3, bit 3 = f3). The 16 lanes of a supported request always lie
+in 16 distinct banks.
 
 3.3 Pipeline, latency and visibility
 ------------------------------------
@@ -237,9 +251,11 @@ Each buffer (A, B) is owned either by the core or by the stream engines.
 Both are owned by the core after reset, shown by ``lane_owned[b]`` high.
 
 - A pulse on ``lane_release[b]`` sampled at edge e while the core owns b
-  hands b to the stream engines: ``lane_owned[b]`` is low from edge e. Lane
-  requests to b accepted at edge e or later are rejected. Requests accepted
-  before edge e complete normally. A pulse while the streams own b is ignored.
+  hands b to the stream engines. ``lane_owned[b]`` is driven low by the
+  register updated at edge e. Lane requests to b accepted at edge e or later
+  are rejected. Requests accepted before edge e complete normally, and the
+  stream engines see every lane write accepted before edge e. A pulse while
+  the streams own b is ignored.
 - At edge e each enabled engine whose configured buffer is b is armed with a
   copy of its configuration. Configuration written later takes effect at the
   next release.
@@ -255,7 +271,9 @@ from four ingress beats (beat j carries samples 4j to 4j+3). A beat with
 are written as zero. The egress engine reads ``EGR_LINES`` lines and sends
 each as four beats (beat j carries lanes 4j to 4j+3), with ``egr_last`` high
 on the last beat of the last line. Line k is the read request below, where n
-is ``EGR_ORDER.size`` and the base is taken modulo 4096.
+is ``EGR_ORDER.size`` and the base is taken modulo 4096. For the reversed
+orders k is taken modulo 2^(n-4), so ``EGR_LINES`` should not exceed N/16.
+``ING_BASE + 16k`` is also taken modulo 4096.
 
 ====================  ======  ======  ===  ==================================
 Order                 Stride  Stage   Rev  Base of line k
@@ -424,6 +442,8 @@ Addr    Name            Access  Reset           Fields
 0x20    ``BIST_FAIL``   R       0x0             bit 2b+u: SRAM of bank b, buffer u failed
 ======  ==============  ======  ==============  ===========================================
 
+Registers read back as written, including ``ING_BASE`` bits 3:0 and
+values of ``EGR_ORDER`` that the egress engine treats as natural order.
 Counters are 16 bits and saturate at 0xFFFF. ``ING_COUNT`` and ``EGR_COUNT``
 wrap. An engine is enabled when its ``CONTROL`` bit is set and its line count
 is not zero. ``EGR_ORDER`` sizes outside 7 to 12 and order 3 read as
@@ -465,7 +485,7 @@ the start write's arrival in the ``clk`` domain to done.
 
 Each SRAM has a sticky fail flag, cleared when ``bist_active`` rises and set
 when a compared read differs from ``bist_data``. The flags of a tile read in
-``BIST_FAIL``. After a run the SRAMs hold the last background, and buffer
+``BIST_FAIL``. After a run every SRAM word holds 0x55555555, and buffer
 ownership and configuration are unchanged. On the tile port, the command is
 registered at the boundary and again on its way to each slice row, and the
 expected data travels with it, so the tile may be at any distance from the
