@@ -10,7 +10,7 @@ module vmc_clock_gate (
   output logic gated_clk
 );
 
-  ICGx1_ASAP7_75t_R gate (
+  ICGx1_ASAP7_75t_R u_gate (
     .CLK  (clk),
     .ENA  (enable),
     .SE   (test_enable),
