@@ -41,7 +41,28 @@
       "sync": true
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "vmc_tile_tb",
+    "files": [
+      "tb/models/vmc_sram_fault_pkg.sv",
+      "tb/models/fakeram7_256x32.sv",
+      "tb/tile/vmc_tile_tb_pkg.sv",
+      "tb/tile/vmc_tile_tb.sv"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=patterns",
+      "+test=backpressure",
+      "+test=streams",
+      "+test=ring",
+      "+test=reset_core",
+      "+test=reset_ring",
+      "+test=reset_both",
+      "+test=mbist",
+      "+test=mbist_fault"
+    ]
+  },
   "spec": "doc/specification.rst",
   "model": "model/vmc_hash.py",
   "macros": [

@@ -34,23 +34,38 @@ module vmc_ingress_spine #(
   logic         head_ready;
   logic [131:0] head_beat;
   logic [2:0]   head_tile;
+  logic         skid_valid;
+  logic [131:0] skid_beat;
 
-  // Port registers stay on the ungated clock, so that their clock arrival
-  // matches the other port registers of the budget
-  vmc_skid_buffer #(
-    .WIDTH (132),
-    .GATED (1'b0)
-  ) input_stage (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .scan_en   (scan_en),
-    .in_valid  (ing_tvalid),
-    .in_ready  (ing_tready),
-    .in_data   ({ing_tdest, ing_tlast, ing_tdata}),
-    .out_valid (head_valid),
-    .out_ready (head_ready),
-    .out_data  (head_beat)
-  );
+  // Two-entry skid with registered ready, on the ungated clock so that its
+  // clock arrival matches the other port registers of the budget.
+  // Hazard: the pins are read only inside the register processes. A net
+  // or port expression computed from a pin is evaluated once per edge in
+  // event-driven simulation and goes stale when the driver commits after
+  // that edge.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_valid <= 1'b0;
+      skid_valid <= 1'b0;
+      ing_tready <= 1'b0;
+    end else begin
+      head_valid <= (head_valid & ~head_ready) | skid_valid | (ing_tvalid & ing_tready);
+      skid_valid <= head_valid & ~head_ready & (skid_valid | (ing_tvalid & ing_tready));
+      ing_tready <= ~(head_valid & ~head_ready & (skid_valid | (ing_tvalid & ing_tready)));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if ((~head_valid | head_ready) & (skid_valid | (ing_tvalid & ing_tready))) begin
+      head_beat <= skid_valid ? skid_beat : {ing_tdest, ing_tlast, ing_tdata};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ing_tvalid & ing_tready & head_valid & ~head_ready) begin
+      skid_beat <= {ing_tdest, ing_tlast, ing_tdata};
+    end
+  end
 
   assign head_tile = head_beat[131:129];
 

@@ -20,38 +20,33 @@ module vmc_skid_buffer #(
 
   logic             skid_valid;
   logic [WIDTH-1:0] skid_data;
-  logic             take;
-  logic             advance;
-  logic             main_load;
-  logic             skid_load;
-  logic             out_valid_next;
-  logic             skid_valid_next;
 
-  // Handshake
-  assign take            = in_valid & in_ready;
-  assign advance         = ~out_valid | out_ready;
-  assign main_load       = advance & (skid_valid | take);
-  assign skid_load       = take & ~advance;
-  assign out_valid_next  = ~advance | skid_valid | take;
-  assign skid_valid_next = ~advance & (skid_valid | take);
-
+  // Hazard: out_ready is a pin at the egress port stage, so the handshake
+  // is read only inside the register processes. A net computed from a pin is
+  // evaluated once per edge in event-driven simulation and goes stale when
+  // the driver commits after that edge.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid  <= 1'b0;
       skid_valid <= 1'b0;
       in_ready   <= 1'b0;
     end else begin
-      out_valid  <= out_valid_next;
-      skid_valid <= skid_valid_next;
-      in_ready   <= ~skid_valid_next;
+      out_valid  <= (out_valid & ~out_ready) | skid_valid | (in_valid & in_ready);
+      skid_valid <= out_valid & ~out_ready & (skid_valid | (in_valid & in_ready));
+      in_ready   <= ~(out_valid & ~out_ready & (skid_valid | (in_valid & in_ready)));
     end
   end
 
   // Beat registers
   if (GATED) begin : gen_gated
 
+    logic main_load;
+    logic skid_load;
     logic main_clk;
     logic skid_clk;
+
+    assign main_load = (~out_valid | out_ready) & (skid_valid | (in_valid & in_ready));
+    assign skid_load = in_valid & in_ready & out_valid & ~out_ready;
 
     vmc_clock_gate main_gate (
       .clk         (clk),
@@ -78,13 +73,13 @@ module vmc_skid_buffer #(
   end else begin : gen_enabled
 
     always_ff @(posedge clk) begin
-      if (main_load) begin
+      if ((~out_valid | out_ready) & (skid_valid | (in_valid & in_ready))) begin
         out_data <= skid_valid ? skid_data : in_data;
       end
     end
 
     always_ff @(posedge clk) begin
-      if (skid_load) begin
+      if (in_valid & in_ready & out_valid & ~out_ready) begin
         skid_data <= in_data;
       end
     end

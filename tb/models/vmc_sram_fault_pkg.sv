@@ -1,0 +1,42 @@
+// ----------------------------------------------------------------------------
+// vmc_sram_fault_pkg.sv
+// Stuck-at fault selection for the SRAM model
+// ----------------------------------------------------------------------------
+
+package vmc_sram_fault_pkg;
+
+  // Fault state
+  bit    fault_enable     = 1'b0;
+  string fault_suffix     = "";
+  int    fault_bit        = 0;
+  bit    fault_value      = 1'b0;
+  int    fault_row        = -1;
+  int    fault_generation = 0;
+
+  // A negative row makes the whole column stuck. The suffix is matched against
+  // the end of each model's %m, on a hierarchy boundary.
+  function automatic void fault_inject(string suffix, int bit_index, bit value, int row = -1);
+    fault_suffix     = suffix;
+    fault_bit        = bit_index;
+    fault_value      = value;
+    fault_row        = row;
+    fault_enable     = 1'b1;
+    fault_generation = fault_generation + 1;
+  endfunction
+
+  function automatic void fault_clear();
+    fault_enable     = 1'b0;
+    fault_generation = fault_generation + 1;
+  endfunction
+
+  function automatic bit path_matches(string path, string suffix);
+    int start;
+    if (suffix.len() == 0 || suffix.len() > path.len())
+      return 1'b0;
+    start = path.len() - suffix.len();
+    if (path.substr(start, path.len() - 1) != suffix)
+      return 1'b0;
+    return start == 0 || path[start - 1] == ".";
+  endfunction
+
+endpackage
