@@ -76,7 +76,8 @@
   "spec": "doc/specification.rst",
   "model": "model/vmc_hash.py",
   "macros": [
-    "fakeram7_256x32"
+    "fakeram7_256x32",
+    "vmc_tile"
   ],
   "platform": "asap7",
   "flow": {
