@@ -42,8 +42,8 @@ module vmc_cluster_tb;
   // Design under test
   // ==========================================================================
 
+  // Pins driven by the bench, and what the bench sequences ask for next
   logic [TILES-1:0]        lane_wr_valid  = '0;
-  logic [TILES-1:0]        lane_wr_ready;
   logic [TILES-1:0]        lane_wr_buf    = '0;
   logic [12*TILES-1:0]     lane_wr_base   = '0;
   logic [4*TILES-1:0]      lane_wr_stride = '0;
@@ -51,47 +51,94 @@ module vmc_cluster_tb;
   logic [TILES-1:0]        lane_wr_rev    = '0;
   logic [512*TILES-1:0]    lane_wr_data   = '0;
   logic [TILES-1:0]        lane_rd_valid  = '0;
-  logic [TILES-1:0]        lane_rd_ready;
   logic [TILES-1:0]        lane_rd_buf    = '0;
   logic [12*TILES-1:0]     lane_rd_base   = '0;
   logic [4*TILES-1:0]      lane_rd_stride = '0;
   logic [4*TILES-1:0]      lane_rd_stage  = '0;
   logic [TILES-1:0]        lane_rd_rev    = '0;
-  logic [TILES-1:0]        lane_rsp_valid;
   logic [TILES-1:0]        lane_rsp_ready = '0;
-  logic [TILES-1:0]        lane_rsp_err;
-  logic [512*TILES-1:0]    lane_rsp_data;
   logic [2*TILES-1:0]      lane_release   = '0;
-  logic [2*TILES-1:0]      lane_owned;
-
   logic [127:0]            ing_tdata      = '0;
   logic                    ing_tvalid     = 1'b0;
-  logic                    ing_tready;
   logic [2:0]              ing_tdest      = '0;
   logic                    ing_tlast      = 1'b0;
-  logic [127:0]            egr_tdata;
-  logic                    egr_tvalid;
   logic                    egr_tready     = 1'b0;
-  logic [2:0]              egr_tdest;
-  logic                    egr_tlast;
-
   logic                    ring_in_valid  = 1'b0;
   logic                    ring_in_write  = 1'b0;
   logic [3:0]              ring_in_hop    = '0;
   logic [7:0]              ring_in_addr   = '0;
   logic [31:0]             ring_in_data   = '0;
   logic [1:0]              ring_in_status = '0;
-  logic                    ring_out_valid;
-  logic                    ring_out_write;
-  logic [3:0]              ring_out_hop;
-  logic [7:0]              ring_out_addr;
-  logic [31:0]             ring_out_data;
-  logic [1:0]              ring_out_status;
-
   logic [8+32*TILES-1:0]   scan_in        = '0;
-  logic [8+32*TILES-1:0]   scan_out;
   logic                    scan_en        = 1'b0;
   logic                    test_mode      = 1'b0;
+
+  logic                    rst_n_drv          = 1'b0;
+  logic                    ring_rst_n_drv     = 1'b0;
+  logic [TILES-1:0]        lane_wr_valid_drv  = '0;
+  logic [TILES-1:0]        lane_wr_buf_drv    = '0;
+  logic [12*TILES-1:0]     lane_wr_base_drv   = '0;
+  logic [4*TILES-1:0]      lane_wr_stride_drv = '0;
+  logic [4*TILES-1:0]      lane_wr_stage_drv  = '0;
+  logic [TILES-1:0]        lane_wr_rev_drv    = '0;
+  logic [512*TILES-1:0]    lane_wr_data_drv   = '0;
+  logic [TILES-1:0]        lane_rd_valid_drv  = '0;
+  logic [TILES-1:0]        lane_rd_buf_drv    = '0;
+  logic [12*TILES-1:0]     lane_rd_base_drv   = '0;
+  logic [4*TILES-1:0]      lane_rd_stride_drv = '0;
+  logic [4*TILES-1:0]      lane_rd_stage_drv  = '0;
+  logic [TILES-1:0]        lane_rd_rev_drv    = '0;
+  logic [TILES-1:0]        lane_rsp_ready_drv = '0;
+  logic [2*TILES-1:0]      lane_release_drv   = '0;
+  logic [127:0]            ing_tdata_drv      = '0;
+  logic                    ing_tvalid_drv     = 1'b0;
+  logic [2:0]              ing_tdest_drv      = '0;
+  logic                    ing_tlast_drv      = 1'b0;
+  logic                    egr_tready_drv     = 1'b0;
+  logic                    ring_in_valid_drv  = 1'b0;
+  logic                    ring_in_write_drv  = 1'b0;
+  logic [3:0]              ring_in_hop_drv    = '0;
+  logic [7:0]              ring_in_addr_drv   = '0;
+  logic [31:0]             ring_in_data_drv   = '0;
+  logic [1:0]              ring_in_status_drv = '0;
+
+  // Output pins, and their values sampled just before each edge
+  logic [TILES-1:0]        pin_lane_wr_ready;
+  logic [TILES-1:0]        pin_lane_rd_ready;
+  logic [TILES-1:0]        pin_lane_rsp_valid;
+  logic [TILES-1:0]        pin_lane_rsp_err;
+  logic [512*TILES-1:0]    pin_lane_rsp_data;
+  logic [2*TILES-1:0]      pin_lane_owned;
+  logic                    pin_ing_tready;
+  logic [127:0]            pin_egr_tdata;
+  logic                    pin_egr_tvalid;
+  logic [2:0]              pin_egr_tdest;
+  logic                    pin_egr_tlast;
+  logic                    pin_ring_out_valid;
+  logic                    pin_ring_out_write;
+  logic [3:0]              pin_ring_out_hop;
+  logic [7:0]              pin_ring_out_addr;
+  logic [31:0]             pin_ring_out_data;
+  logic [1:0]              pin_ring_out_status;
+  logic [8+32*TILES-1:0]   pin_scan_out;
+
+  logic [TILES-1:0]        lane_wr_ready   = '0;
+  logic [TILES-1:0]        lane_rd_ready   = '0;
+  logic [TILES-1:0]        lane_rsp_valid  = '0;
+  logic [TILES-1:0]        lane_rsp_err    = '0;
+  logic [512*TILES-1:0]    lane_rsp_data   = '0;
+  logic [2*TILES-1:0]      lane_owned      = '0;
+  logic                    ing_tready      = 1'b0;
+  logic [127:0]            egr_tdata       = '0;
+  logic                    egr_tvalid      = 1'b0;
+  logic [2:0]              egr_tdest       = '0;
+  logic                    egr_tlast       = 1'b0;
+  logic                    ring_out_valid  = 1'b0;
+  logic                    ring_out_write  = 1'b0;
+  logic [3:0]              ring_out_hop    = '0;
+  logic [7:0]              ring_out_addr   = '0;
+  logic [31:0]             ring_out_data   = '0;
+  logic [1:0]              ring_out_status = '0;
 
   vmc_cluster dut (
     .clk             (clk),
@@ -99,7 +146,7 @@ module vmc_cluster_tb;
     .rst_n           (rst_n),
     .ring_rst_n      (ring_rst_n),
     .lane_wr_valid   (lane_wr_valid),
-    .lane_wr_ready   (lane_wr_ready),
+    .lane_wr_ready   (pin_lane_wr_ready),
     .lane_wr_buf     (lane_wr_buf),
     .lane_wr_base    (lane_wr_base),
     .lane_wr_stride  (lane_wr_stride),
@@ -107,45 +154,127 @@ module vmc_cluster_tb;
     .lane_wr_rev     (lane_wr_rev),
     .lane_wr_data    (lane_wr_data),
     .lane_rd_valid   (lane_rd_valid),
-    .lane_rd_ready   (lane_rd_ready),
+    .lane_rd_ready   (pin_lane_rd_ready),
     .lane_rd_buf     (lane_rd_buf),
     .lane_rd_base    (lane_rd_base),
     .lane_rd_stride  (lane_rd_stride),
     .lane_rd_stage   (lane_rd_stage),
     .lane_rd_rev     (lane_rd_rev),
-    .lane_rsp_valid  (lane_rsp_valid),
+    .lane_rsp_valid  (pin_lane_rsp_valid),
     .lane_rsp_ready  (lane_rsp_ready),
-    .lane_rsp_err    (lane_rsp_err),
-    .lane_rsp_data   (lane_rsp_data),
+    .lane_rsp_err    (pin_lane_rsp_err),
+    .lane_rsp_data   (pin_lane_rsp_data),
     .lane_release    (lane_release),
-    .lane_owned      (lane_owned),
+    .lane_owned      (pin_lane_owned),
     .ing_tdata       (ing_tdata),
     .ing_tvalid      (ing_tvalid),
-    .ing_tready      (ing_tready),
+    .ing_tready      (pin_ing_tready),
     .ing_tdest       (ing_tdest),
     .ing_tlast       (ing_tlast),
-    .egr_tdata       (egr_tdata),
-    .egr_tvalid      (egr_tvalid),
+    .egr_tdata       (pin_egr_tdata),
+    .egr_tvalid      (pin_egr_tvalid),
     .egr_tready      (egr_tready),
-    .egr_tdest       (egr_tdest),
-    .egr_tlast       (egr_tlast),
+    .egr_tdest       (pin_egr_tdest),
+    .egr_tlast       (pin_egr_tlast),
     .ring_in_valid   (ring_in_valid),
     .ring_in_write   (ring_in_write),
     .ring_in_hop     (ring_in_hop),
     .ring_in_addr    (ring_in_addr),
     .ring_in_data    (ring_in_data),
     .ring_in_status  (ring_in_status),
-    .ring_out_valid  (ring_out_valid),
-    .ring_out_write  (ring_out_write),
-    .ring_out_hop    (ring_out_hop),
-    .ring_out_addr   (ring_out_addr),
-    .ring_out_data   (ring_out_data),
-    .ring_out_status (ring_out_status),
+    .ring_out_valid  (pin_ring_out_valid),
+    .ring_out_write  (pin_ring_out_write),
+    .ring_out_hop    (pin_ring_out_hop),
+    .ring_out_addr   (pin_ring_out_addr),
+    .ring_out_data   (pin_ring_out_data),
+    .ring_out_status (pin_ring_out_status),
     .scan_in         (scan_in),
-    .scan_out        (scan_out),
+    .scan_out        (pin_scan_out),
     .scan_en         (scan_en),
     .test_mode       (test_mode)
   );
+
+  // ==========================================================================
+  // Pin timing
+  // ==========================================================================
+
+  // Inputs change a fixed skew after the rising edge of their clock, and only
+  // from these module processes. A pin written at the edge itself races the
+  // design's own sampling of it: a netlist that reads the pin through a
+  // continuous assignment can see the new value at that edge or an edge late,
+  // depending on the order the simulator runs the edge's processes in.
+  localparam real DRIVE_SKEW = 0.1;
+
+  always @(posedge clk) begin : core_drive
+    #(DRIVE_SKEW);
+    lane_wr_valid  = lane_wr_valid_drv;
+    lane_wr_buf    = lane_wr_buf_drv;
+    lane_wr_base   = lane_wr_base_drv;
+    lane_wr_stride = lane_wr_stride_drv;
+    lane_wr_stage  = lane_wr_stage_drv;
+    lane_wr_rev    = lane_wr_rev_drv;
+    lane_wr_data   = lane_wr_data_drv;
+    lane_rd_valid  = lane_rd_valid_drv;
+    lane_rd_buf    = lane_rd_buf_drv;
+    lane_rd_base   = lane_rd_base_drv;
+    lane_rd_stride = lane_rd_stride_drv;
+    lane_rd_stage  = lane_rd_stage_drv;
+    lane_rd_rev    = lane_rd_rev_drv;
+    lane_rsp_ready = lane_rsp_ready_drv;
+    lane_release   = lane_release_drv;
+    ing_tdata      = ing_tdata_drv;
+    ing_tvalid     = ing_tvalid_drv;
+    ing_tdest      = ing_tdest_drv;
+    ing_tlast      = ing_tlast_drv;
+    egr_tready     = egr_tready_drv;
+  end
+
+  always @(posedge ring_clk) begin : ring_drive
+    #(DRIVE_SKEW);
+    ring_in_valid  = ring_in_valid_drv;
+    ring_in_write  = ring_in_write_drv;
+    ring_in_hop    = ring_in_hop_drv;
+    ring_in_addr   = ring_in_addr_drv;
+    ring_in_data   = ring_in_data_drv;
+    ring_in_status = ring_in_status_drv;
+  end
+
+  // Resets are asynchronous and follow the sequences at once
+  initial forever begin : core_reset_drive
+    @(rst_n_drv);
+    rst_n = rst_n_drv;
+  end
+
+  initial forever begin : ring_reset_drive
+    @(ring_rst_n_drv);
+    ring_rst_n = ring_rst_n_drv;
+  end
+
+  // Outputs are sampled in the step before each rising edge
+  clocking core_cb @(posedge clk);
+    default input #1step;
+    input pin_lane_wr_ready;
+    input pin_lane_rd_ready;
+    input pin_lane_rsp_valid;
+    input pin_lane_rsp_err;
+    input pin_lane_rsp_data;
+    input pin_lane_owned;
+    input pin_ing_tready;
+    input pin_egr_tdata;
+    input pin_egr_tvalid;
+    input pin_egr_tdest;
+    input pin_egr_tlast;
+  endclocking
+
+  clocking ring_cb @(posedge ring_clk);
+    default input #1step;
+    input pin_ring_out_valid;
+    input pin_ring_out_write;
+    input pin_ring_out_hop;
+    input pin_ring_out_addr;
+    input pin_ring_out_data;
+    input pin_ring_out_status;
+  endclocking
 
   // ==========================================================================
   // Errors and random numbers
@@ -947,20 +1076,20 @@ module vmc_cluster_tb;
       end
       if (ingress_gap > 0) begin
         ingress_gap--;
-        ing_tvalid <= 1'b0;
+        ing_tvalid_drv = 1'b0;
       end else if (ingress_source.size() > 0) begin
-        ing_tvalid <= 1'b1;
-        ing_tdest  <= ingress_source[0][131:129];
-        ing_tdata  <= ingress_source[0][128:1];
-        ing_tlast  <= ingress_source[0][0];
+        ing_tvalid_drv = 1'b1;
+        ing_tdest_drv  = ingress_source[0][131:129];
+        ing_tdata_drv  = ingress_source[0][128:1];
+        ing_tlast_drv  = ingress_source[0][0];
         if (ingress_bursty && chance(15))
           ingress_gap = 1 + random_below(12);
       end else begin
-        ing_tvalid <= 1'b0;
+        ing_tvalid_drv = 1'b0;
         if (ingress_junk) begin
-          ing_tdest <= 3'(random32());
-          ing_tlast <= 1'(random32());
-          ing_tdata <= {random32(), random32(), random32(), random32()};
+          ing_tdest_drv = 3'(random32());
+          ing_tlast_drv = 1'(random32());
+          ing_tdata_drv = {random32(), random32(), random32(), random32()};
         end
       end
     endfunction
@@ -969,7 +1098,7 @@ module vmc_cluster_tb;
       egress_beat beat;
       int         t;
       if (power_up()) begin
-        egr_tready <= 1'b1;
+        egr_tready_drv = 1'b1;
         return;
       end
       if (core_ports_quiet() && egr_tvalid)
@@ -1001,7 +1130,7 @@ module vmc_cluster_tb;
         egress_position[t] = (egress_position[t] + 1) % 4;
         egress_current     = egress_position[t] == 0 ? -1 : t;
       end
-      egr_tready <= egress_ready_percent >= 100 || chance(egress_ready_percent);
+      egr_tready_drv = egress_ready_percent >= 100 || chance(egress_ready_percent);
     endfunction
 
     // ========================================================================
@@ -1017,42 +1146,42 @@ module vmc_cluster_tb;
 
       if (!hold && write_queue[t].size() > 0 && write_queue[t][0].not_before <= cycle + 1) begin
         r = write_queue[t][0];
-        lane_wr_valid[t]            <= 1'b1;
-        lane_wr_buf[t]              <= r.pattern.buffer;
-        lane_wr_base[12 * t +: 12]  <= r.pattern.base;
-        lane_wr_stride[4 * t +: 4]  <= r.pattern.stride;
-        lane_wr_stage[4 * t +: 4]   <= r.pattern.stage;
-        lane_wr_rev[t]              <= r.pattern.rev;
-        lane_wr_data[512 * t +: 512] <= r.data;
+        lane_wr_valid_drv[t]             = 1'b1;
+        lane_wr_buf_drv[t]               = r.pattern.buffer;
+        lane_wr_base_drv[12 * t +: 12]   = r.pattern.base;
+        lane_wr_stride_drv[4 * t +: 4]   = r.pattern.stride;
+        lane_wr_stage_drv[4 * t +: 4]    = r.pattern.stage;
+        lane_wr_rev_drv[t]               = r.pattern.rev;
+        lane_wr_data_drv[512 * t +: 512] = r.data;
       end else begin
-        lane_wr_valid[t] <= 1'b0;
+        lane_wr_valid_drv[t] = 1'b0;
       end
 
       if (!hold && read_queue[t].size() > 0 && read_queue[t][0].not_before <= cycle + 1) begin
         r = read_queue[t][0];
-        lane_rd_valid[t]           <= 1'b1;
-        lane_rd_buf[t]             <= r.pattern.buffer;
-        lane_rd_base[12 * t +: 12] <= r.pattern.base;
-        lane_rd_stride[4 * t +: 4] <= r.pattern.stride;
-        lane_rd_stage[4 * t +: 4]  <= r.pattern.stage;
-        lane_rd_rev[t]             <= r.pattern.rev;
+        lane_rd_valid_drv[t]           = 1'b1;
+        lane_rd_buf_drv[t]             = r.pattern.buffer;
+        lane_rd_base_drv[12 * t +: 12] = r.pattern.base;
+        lane_rd_stride_drv[4 * t +: 4] = r.pattern.stride;
+        lane_rd_stage_drv[4 * t +: 4]  = r.pattern.stage;
+        lane_rd_rev_drv[t]             = r.pattern.rev;
       end else begin
-        lane_rd_valid[t] <= 1'b0;
+        lane_rd_valid_drv[t] = 1'b0;
       end
 
       // A receiver that waits for lane_rsp_valid before raising ready
       case (response_mode)
-        0: lane_rsp_ready[t] <= 1'b1;
-        1: lane_rsp_ready[t] <= chance(55);
+        0: lane_rsp_ready_drv[t] = 1'b1;
+        1: lane_rsp_ready_drv[t] = chance(55);
         default: begin
           if (lane_rsp_valid[t] && !lane_rsp_ready[t])
-            lane_rsp_ready[t] <= chance(50);
+            lane_rsp_ready_drv[t] = chance(50);
           else
-            lane_rsp_ready[t] <= 1'b0;
+            lane_rsp_ready_drv[t] = 1'b0;
         end
       endcase
 
-      lane_release[2 * t +: 2] <= release_next[t];
+      lane_release_drv[2 * t +: 2] = release_next[t];
       release_next[t] = '0;
     endfunction
 
@@ -1286,12 +1415,12 @@ module vmc_cluster_tb;
     endtask
 
     task start_up();
-      rst_n      = 1'b0;
-      ring_rst_n = 1'b0;
+      rst_n_drv      = 1'b0;
+      ring_rst_n_drv = 1'b0;
       #(40.0 + 0.37);
-      rst_n      = 1'b1;
+      rst_n_drv      = 1'b1;
       #(0.21 + 0.13 * real'(seed % 5));
-      ring_rst_n = 1'b1;
+      ring_rst_n_drv = 1'b1;
       while (core_reset_phase != 0 || ring_reset_phase != 0)
         @(negedge clk);
       wait_lanes_idle();
@@ -1603,9 +1732,9 @@ module vmc_cluster_tb;
       mbist_in_progress = 1'b1;
       cluster_write(C_BIST_CONTROL, 32'h1);
       wait_cycles(900);
-      rst_n = 1'b0;
+      rst_n_drv = 1'b0;
       #(40.0);
-      rst_n = 1'b1;
+      rst_n_drv = 1'b1;
       while (core_reset_phase != 0)
         @(negedge clk);
       set_check_ready(1'b1);
@@ -2120,12 +2249,12 @@ module vmc_cluster_tb;
       expected = with_core ? 32'h0 : previous;
       #(0.1 + 0.0371 * real'(random_below(20)));
       if (with_core)
-        rst_n = 1'b0;
+        rst_n_drv = 1'b0;
       #(0.05 + 0.0371 * real'(random_below(20)));
-      ring_rst_n = 1'b0;
+      ring_rst_n_drv = 1'b0;
       #(40.0);
       if (with_core)
-        rst_n = 1'b1;
+        rst_n_drv = 1'b1;
       #(0.05 + 0.0371 * real'(random_below(20)));
       for (int k = 1; k <= 3; k += 2) begin
         f.write  = 1'b1;
@@ -2140,7 +2269,7 @@ module vmc_cluster_tb;
       f.data  = '0;
       ring_after_release.push_back(f);
       ring_after_offset.push_back(4);
-      ring_rst_n = 1'b1;
+      ring_rst_n_drv = 1'b1;
       ring_receive(r, at, got, 200);
       if (!got)
         fail("ring: frame in the fourth cycle after ring_rst_n not answered");
@@ -2170,9 +2299,9 @@ module vmc_cluster_tb;
 
     task core_reset_pulse();
       #(0.1 + 0.0371 * real'(random_below(20)));
-      rst_n = 1'b0;
+      rst_n_drv = 1'b0;
       #(40.0);
-      rst_n = 1'b1;
+      rst_n_drv = 1'b1;
     endtask
 
     task check_core_reset_values(input int t);
@@ -2304,9 +2433,9 @@ module vmc_cluster_tb;
         ring_queue_at.push_back(0);
         @(posedge ring_clk);
         #(real'(k) * clk_period + 0.05);
-        rst_n = 1'b0;
+        rst_n_drv = 1'b0;
         #(40.0);
-        rst_n = 1'b1;
+        rst_n_drv = 1'b1;
         ring_receive(r, at, got, 300);
         if (!got)
           fail($sformatf("ring: write with rst_n %0d core cycles after it never answered", k));
@@ -2343,9 +2472,9 @@ module vmc_cluster_tb;
         ring_queue_at.push_back(0);
         @(posedge ring_clk);
         #(real'(k) * ring_period + 0.31);
-        ring_rst_n = 1'b0;
+        ring_rst_n_drv = 1'b0;
         #(40.0);
-        ring_rst_n = 1'b1;
+        ring_rst_n_drv = 1'b1;
         while (ring_reset_phase != 0)
           @(negedge clk);
         ring_receive(r, at, got, 60);
@@ -2379,7 +2508,18 @@ module vmc_cluster_tb;
   // Core clock process
   // ==========================================================================
 
-  always @(posedge clk) begin
+  always @(core_cb) begin
+    lane_wr_ready  = core_cb.pin_lane_wr_ready;
+    lane_rd_ready  = core_cb.pin_lane_rd_ready;
+    lane_rsp_valid = core_cb.pin_lane_rsp_valid;
+    lane_rsp_err   = core_cb.pin_lane_rsp_err;
+    lane_rsp_data  = core_cb.pin_lane_rsp_data;
+    lane_owned     = core_cb.pin_lane_owned;
+    ing_tready     = core_cb.pin_ing_tready;
+    egr_tdata      = core_cb.pin_egr_tdata;
+    egr_tvalid     = core_cb.pin_egr_tvalid;
+    egr_tdest      = core_cb.pin_egr_tdest;
+    egr_tlast      = core_cb.pin_egr_tlast;
     cycle = cycle + 1;
     bench.core_reset_track();
     if (fft_start) begin
@@ -2403,8 +2543,14 @@ module vmc_cluster_tb;
   // Ring host clock process
   // ==========================================================================
 
-  always @(posedge ring_clk) begin
+  always @(ring_cb) begin
     ring_frame_t f;
+    ring_out_valid  = ring_cb.pin_ring_out_valid;
+    ring_out_write  = ring_cb.pin_ring_out_write;
+    ring_out_hop    = ring_cb.pin_ring_out_hop;
+    ring_out_addr   = ring_cb.pin_ring_out_addr;
+    ring_out_data   = ring_cb.pin_ring_out_data;
+    ring_out_status = ring_cb.pin_ring_out_status;
     ring_edge = ring_edge + 1;
     bench.ring_reset_track();
     if (ring_out_valid && !(ring_reset_phase == 1 && ring_reset_edge == 0)) begin
@@ -2418,21 +2564,21 @@ module vmc_cluster_tb;
     if (ring_queue.size() > 0 && ring_queue_at[0] <= ring_edge + 1) begin
       f = ring_queue.pop_front();
       void'(ring_queue_at.pop_front());
-      ring_in_valid   <= 1'b1;
-      ring_in_write   <= f.write;
-      ring_in_hop     <= f.hop;
-      ring_in_addr    <= f.addr;
-      ring_in_data    <= f.data;
-      ring_in_status  <= f.status;
+      ring_in_valid_drv  = 1'b1;
+      ring_in_write_drv  = f.write;
+      ring_in_hop_drv    = f.hop;
+      ring_in_addr_drv   = f.addr;
+      ring_in_data_drv   = f.data;
+      ring_in_status_drv = f.status;
       ring_sent_label = ring_edge + 1;
       ring_sent_total++;
     end else begin
-      ring_in_valid  <= 1'b0;
-      ring_in_write  <= 1'(random32());
-      ring_in_hop    <= 4'(random32());
-      ring_in_addr   <= 8'(random32());
-      ring_in_data   <= random32();
-      ring_in_status <= 2'(random32());
+      ring_in_valid_drv  = 1'b0;
+      ring_in_write_drv  = 1'(random32());
+      ring_in_hop_drv    = 4'(random32());
+      ring_in_addr_drv   = 8'(random32());
+      ring_in_data_drv   = random32();
+      ring_in_status_drv = 2'(random32());
     end
   end
 
