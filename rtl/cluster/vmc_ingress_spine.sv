@@ -39,10 +39,6 @@ module vmc_ingress_spine #(
 
   // Two-entry skid with registered ready, on the ungated clock so that its
   // clock arrival matches the other port registers of the budget.
-  // Hazard: the pins are read only inside the register processes. A net
-  // or port expression computed from a pin is evaluated once per edge in
-  // event-driven simulation and goes stale when the driver commits after
-  // that edge.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head_valid <= 1'b0;

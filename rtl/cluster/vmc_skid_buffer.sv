@@ -21,10 +21,7 @@ module vmc_skid_buffer #(
   logic             skid_valid;
   logic [WIDTH-1:0] skid_data;
 
-  // Hazard: out_ready is a pin at the egress port stage, so the handshake
-  // is read only inside the register processes. A net computed from a pin is
-  // evaluated once per edge in event-driven simulation and goes stale when
-  // the driver commits after that edge.
+  // Handshake
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid  <= 1'b0;

@@ -63,10 +63,6 @@ module vmc_lane_port (
   localparam int CREDITS = 8;
   localparam int STORE   = CREDITS - 1;
 
-  // Hazard: the lane pins are read only inside the register processes.
-  // A net computed from a pin is evaluated once per edge in event-driven
-  // simulation and goes stale when the driver commits after that edge.
-
   // ==========================================================================
   // Port registers
   // ==========================================================================
