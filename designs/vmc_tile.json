@@ -52,15 +52,17 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=patterns",
-      "+test=backpressure",
-      "+test=streams",
-      "+test=ring",
-      "+test=reset_core",
-      "+test=reset_ring",
-      "+test=reset_both",
-      "+test=mbist",
-      "+test=mbist_fault"
+      "+test=patterns +seed=1",
+      "+test=backpressure +seed=2",
+      "+test=streams +seed=3",
+      "+test=ring +seed=4",
+      "+test=reset_core +seed=5 +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=reset_ring +seed=6 +verilator+rand+reset+2 +verilator+seed+6",
+      "+test=reset_both +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=mbist +seed=8",
+      "+test=mbist_fault +seed=9",
+      "+test=saturation +seed=10",
+      "+test=backpressure +seed=11"
     ]
   },
   "spec": "doc/specification.rst",

@@ -29,8 +29,20 @@ package vmc_sram_fault_pkg;
     fault_generation = fault_generation + 1;
   endfunction
 
-  function automatic bit path_matches(string path, string suffix);
-    int start;
+  // Escaped names of a flattened netlist may show a backslash and a space
+  function automatic string plain_path(string path);
+    string result;
+    result = "";
+    for (int index = 0; index < path.len(); index++)
+      if (path[index] != "\\" && path[index] != " ")
+        result = {result, path.substr(index, index)};
+    return result;
+  endfunction
+
+  function automatic bit path_matches(string full_path, string suffix);
+    string path;
+    int    start;
+    path = plain_path(full_path);
     if (suffix.len() == 0 || suffix.len() > path.len())
       return 1'b0;
     start = path.len() - suffix.len();

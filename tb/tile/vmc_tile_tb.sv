@@ -103,6 +103,8 @@ module vmc_tile_tb;
       $display("ERROR edge %0d ring %0d: %s", edge_count, ring_edge_count, message);
     if (errors == 30)
       $display("ERROR further errors not shown");
+    if (errors == 500)
+      finish_run();
   endfunction
 
   function automatic void note(string message);
@@ -183,20 +185,20 @@ module vmc_tile_tb;
   logic [31:0] config_value [256];
   int          rejected_low,  rejected_high;
   int          collided_low,  collided_high;
-  longint      rejected_events, collided_events;
+  longint      rejected_events = 0;
+  longint      collided_events = 0;
   logic [31:0] bist_fail_expected;
   bit          bist_status;
 
   // Ingress lines assembled from the beats sent
   typedef struct {
     logic [31:0] sample [LANES];
-    int          beats;
   } ingress_line_t;
   ingress_line_t ingress_lines[$];
   logic [31:0]   partial_line [LANES];
   int            partial_beats;
-  longint        ingress_beats_in_lines;
-  longint        ingress_credits_returned;
+  longint        ingress_beats_in_lines   = 0;
+  longint        ingress_credits_returned = 0;
   int            spine_ingress_credits;
 
   // Egress beats expected, in order
@@ -211,8 +213,7 @@ module vmc_tile_tb;
   egress_beat_t egress_expected[$];
   int           egress_tile_credits;
   int           egress_owed;
-  longint       egress_beats_seen;
-  longint       egress_last_beat_edge;
+  longint       egress_beats_seen = 0;
 
   // MBIST and fault
   bit          bist_previous   = 1'b0;
@@ -347,8 +348,10 @@ module vmc_tile_tb;
     if (executed) begin
       for (int lane = 0; lane < LANES; lane++) begin
         address = lane_address(pattern, lane);
-        expected.data[32 * lane +: 32]      = fault_view(pattern.buffer, address, memory_value[pattern.buffer][address]);
-        expected.alternate[32 * lane +: 32] = fault_view(pattern.buffer, address, memory_alternate[pattern.buffer][address]);
+        expected.data[32 * lane +: 32]      = fault_view(pattern.buffer, address,
+                                                         memory_value[pattern.buffer][address]);
+        expected.alternate[32 * lane +: 32] = fault_view(pattern.buffer, address,
+                                                         memory_alternate[pattern.buffer][address]);
         expected.known[lane]                = memory_known[pattern.buffer][address];
         expected.has_alternate[lane]        = memory_has_alternate[pattern.buffer][address];
       end
@@ -403,7 +406,8 @@ module vmc_tile_tb;
       for (int line = 0; line < ingress_armed_lines && line < ingress_lines.size(); line++) begin
         for (int lane = 0; lane < LANES; lane++) begin
           address = line_base + 12'(16 * line + lane);
-          if (memory_known[ingress_armed_buffer][address] && !memory_has_alternate[ingress_armed_buffer][address]) begin
+          if (memory_known[ingress_armed_buffer][address] &&
+              !memory_has_alternate[ingress_armed_buffer][address]) begin
             memory_alternate[ingress_armed_buffer][address]     = ingress_lines[line].sample[lane];
             memory_has_alternate[ingress_armed_buffer][address] = 1'b1;
           end else begin
@@ -593,7 +597,6 @@ module vmc_tile_tb;
     egress_tile_credits--;
     egress_owed++;
     egress_beats_seen++;
-    egress_last_beat_edge = edge_count;
     if (egress_expected.size() == 0) begin
       fail("egress beat with none expected");
       return;
@@ -619,7 +622,6 @@ module vmc_tile_tb;
       ingress_line_t line;
       for (int lane = 0; lane < LANES; lane++)
         line.sample[lane] = lane < 4 * partial_beats ? partial_line[lane] : 32'h0;
-      line.beats = partial_beats;
       ingress_lines.push_back(line);
       ingress_beats_in_lines += partial_beats;
       partial_beats = 0;
@@ -1126,8 +1128,8 @@ module vmc_tile_tb;
 
   int ring_timeout_cycles = 100;
 
-  task automatic register_access(input bit write, input logic [7:0] address, input logic [31:0] data,
-                                 output access_t access);
+  task automatic serve_access(input bit write, input logic [7:0] address, input logic [31:0] data,
+                              output access_t access);
     frame_t request;
     int     generation;
     request = '{write, 4'd0, address, data, STATUS_REQUEST};
@@ -1191,14 +1193,14 @@ module vmc_tile_tb;
     return 1'b0;
   endfunction
 
-  task automatic register_read(input logic [7:0] address, output logic [31:0] value);
+  task automatic serve_read(input logic [7:0] address, output logic [31:0] value);
     access_t        access;
     register_info_t info;
     logic [31:0]    at_send;
     logic [31:0]    at_answer;
     info    = register_info(address);
     at_send = register_model(address, 1'b0);
-    register_access(1'b0, address, 32'($urandom), access);
+    serve_access(1'b0, address, 32'($urandom), access);
     value     = access.answer.frame.data;
     at_answer = register_model(address, 1'b1);
     if (!access.answered)
@@ -1220,7 +1222,7 @@ module vmc_tile_tb;
       fail($sformatf("register %h read %h, expected %h", address, value, at_answer));
   endtask
 
-  task automatic register_write(input logic [7:0] address, input logic [31:0] value);
+  task automatic serve_write(input logic [7:0] address, input logic [31:0] value);
     access_t        access;
     register_info_t info;
     longint         rejected_before;
@@ -1228,7 +1230,7 @@ module vmc_tile_tb;
     info            = register_info(address);
     rejected_before = rejected_events;
     collided_before = collided_events;
-    register_access(1'b1, address, value, access);
+    serve_access(1'b1, address, value, access);
     if (!access.answered)
       return;
     if (!info.exists || !info.writable) begin
@@ -1255,6 +1257,73 @@ module vmc_tile_tb;
       end
       default: config_value[address] = value & info.mask;
     endcase
+  endtask
+
+  // One process makes every register access, so that the call sites stay
+  // small; Verilator would otherwise inline the whole access at each of them.
+  typedef enum int {JOB_ACCESS, JOB_READ, JOB_WRITE} job_kind_t;
+
+  typedef struct {
+    job_kind_t   kind;
+    bit          write;
+    logic [7:0]  address;
+    logic [31:0] data;
+    int          ticket;
+  } ring_job_t;
+
+  ring_job_t   ring_jobs[$];
+  int          tickets_issued = 0;
+  int          tickets_done   = 0;
+  access_t     job_access [int];
+  logic [31:0] job_value  [int];
+
+  initial begin : ring_server
+    ring_job_t   job;
+    access_t     access;
+    logic [31:0] value;
+    forever begin
+      wait (ring_jobs.size() > 0);
+      job = ring_jobs[0];
+      case (job.kind)
+        JOB_READ:  serve_read(job.address, value);
+        JOB_WRITE: serve_write(job.address, job.data);
+        default:   serve_access(job.write, job.address, job.data, access);
+      endcase
+      job_access[job.ticket] = access;
+      job_value[job.ticket]  = value;
+      void'(ring_jobs.pop_front());
+      tickets_done = job.ticket;
+    end
+  end
+
+  task automatic run_job(input job_kind_t kind, input bit write, input logic [7:0] address,
+                         input logic [31:0] data, output access_t access, output logic [31:0] value);
+    int ticket;
+    tickets_issued++;
+    ticket = tickets_issued;
+    ring_jobs.push_back('{kind, write, address, data, ticket});
+    wait (tickets_done >= ticket);
+    access = job_access[ticket];
+    value  = job_value[ticket];
+    job_access.delete(ticket);
+    job_value.delete(ticket);
+  endtask
+
+  task automatic register_access(input bit write, input logic [7:0] address, input logic [31:0] data,
+                                 output access_t access);
+    logic [31:0] value;
+    run_job(JOB_ACCESS, write, address, data, access, value);
+  endtask
+
+  task automatic register_read(input logic [7:0] address, output logic [31:0] value);
+    access_t access;
+    run_job(JOB_READ, 1'b0, address, 32'h0, access, value);
+  endtask
+
+  task automatic register_write(input logic [7:0] address, input logic [31:0] value);
+    access_t     access;
+    logic [31:0] unused;
+    run_job(JOB_WRITE, 1'b1, address, value, access, unused);
   endtask
 
   task automatic register_check(input logic [7:0] address);
@@ -1372,7 +1441,8 @@ module vmc_tile_tb;
     release_schedule[at_edge] = mask;
   endtask
 
-  task automatic configure_egress(input logic buffer, input logic [11:0] base, input int lines, input logic [7:0] order);
+  task automatic configure_egress(input logic buffer, input logic [11:0] base, input int lines,
+                                  input logic [7:0] order);
     register_write(REG_EGR_BUFFER, {31'd0, buffer});
     register_write(REG_EGR_BASE, {20'd0, base});
     register_write(REG_EGR_LINES, 32'(lines));
@@ -1387,7 +1457,8 @@ module vmc_tile_tb;
 
   task automatic queue_ingress_line(input int beats, input bit last, input longint not_before = 0);
     for (int beat = 0; beat < beats; beat++)
-      ingress_send_queue.push_back('{{$urandom, $urandom, $urandom, $urandom}, last && beat == beats - 1, not_before});
+      ingress_send_queue.push_back('{{$urandom, $urandom, $urandom, $urandom}, last && beat == beats - 1,
+                                     not_before});
   endtask
 
   // Random inputs with both resets high, then both resets at their minimum length
@@ -1409,7 +1480,8 @@ module vmc_tile_tb;
       ing_data       = {$urandom, $urandom, $urandom, $urandom};
       {bist_active, bist_valid, bist_write, bist_compare, bist_addr} = 12'($urandom);
       bist_data      = $urandom;
-      {ring_in_valid, ring_in_write, ring_in_hop, ring_in_addr, ring_in_data, ring_in_status} = {1'($urandom), $urandom, 15'($urandom)};
+      {ring_in_valid, ring_in_write, ring_in_hop, ring_in_addr, ring_in_data, ring_in_status} =
+        {1'($urandom), $urandom, 15'($urandom)};
     end
     @(negedge clk);
     lane_wr_valid  = 1'b0;
@@ -1469,7 +1541,8 @@ module vmc_tile_tb;
       fail($sformatf("%0d egress beats never sent", egress_expected.size()));
     if (ring_received.size() > 0)
       fail("ring frames left unanswered");
-    $display("run %s seed %0d: %0d edges, %0d errors", test_name, seed, edge_count, errors);
+    $display("run %s seed %0d: %0d clk and %0d ring_clk edges in %0t, %0d errors", test_name, seed,
+             edge_count, ring_edge_count, $time, errors);
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -1506,6 +1579,8 @@ module vmc_tile_tb;
     logic [31:0] backgrounds [2];
     logic [31:0] zero;
     logic [31:0] one;
+    longint      beats_before;
+    longint      credits_before;
     backgrounds[0] = 32'h0000_0000;
     backgrounds[1] = 32'h5555_5555;
     @(negedge clk);
@@ -1516,6 +1591,10 @@ module vmc_tile_tb;
       egress_expected[beat].relaxed = 1'b1;
     wait_edges(16);
     foreach (backgrounds[index]) begin
+      if (index == 1) begin
+        beats_before   = egress_beats_seen;
+        credits_before = ingress_credits_returned;
+      end
       zero = backgrounds[index];
       one  = ~backgrounds[index];
       march_element(1'b0, 0, zero, 1, zero);
@@ -1525,6 +1604,8 @@ module vmc_tile_tb;
       march_element(1'b1, 1, one,  1, zero);
       march_element(1'b0, 1, zero, 0, zero);
     end
+    if (egress_beats_seen != beats_before || ingress_credits_returned != credits_before)
+      fail("stream engine active while MBIST runs");
     bist_valid   = 1'b0;
     bist_compare = 1'b0;
     wait_edges(16);
@@ -1836,6 +1917,13 @@ module vmc_tile_tb;
     end
   endtask
 
+  task automatic mixed_traffic(input logic core_buffer, input logic stream_buffer, input int requests);
+    for (int request = 0; request < requests; request++) begin
+      push_write(random_supported(request % 3 == 0 ? stream_buffer : core_buffer), random_wide());
+      push_read(random_supported(core_buffer));
+    end
+  endtask
+
   task automatic run_egress(input logic buffer, input logic [11:0] base, input int lines, input logic [7:0] order);
     longint release_edge;
     configure_egress(buffer, base, lines, order);
@@ -1855,6 +1943,7 @@ module vmc_tile_tb;
     logic [31:0] value;
     pattern_t pattern;
     int       order;
+    int       beats;
 
     watchdog_edges = 90000;
     start_up($urandom_range(4, 40));
@@ -1879,11 +1968,11 @@ module vmc_tile_tb;
     wait_lane_idle();
     check_counters_quiet();
 
-    // Natural egress with lane traffic on the other buffer
+    // Natural egress with lane traffic on both buffers; writes to the
+    // egress buffer are rejected until it returns and executed after
     gap_percent = 40;
-    lane_traffic_on(1'b0, 200);
+    mixed_traffic(1'b0, 1'b1, 400);
     run_egress(1'b1, 12'($urandom), 16, 8'h00);
-    lane_traffic_on(1'b1, 100);
     wait_lane_idle();
 
     // Reversed orders at every size, credits returned at random
@@ -1962,7 +2051,11 @@ module vmc_tile_tb;
     queue_ingress_line(4, 1'b0, release_edge + 1);
     gap_percent         = 30;
     ingress_gap_percent = 30;
-    lane_traffic_on(1'b1, 150);
+    for (int request = 0; request < 300; request++) begin
+      push_write(natural_line(1'b0, 12'h400 + 12'(16 * (request % 8))), random_wide());
+      push_write(random_supported(1'b1), random_wide());
+      push_read(random_supported(1'b1));
+    end
     wait_until_edge(release_edge);
     wait_owned(0);
     wait_lane_idle();
@@ -1974,6 +2067,23 @@ module vmc_tile_tb;
     check_counters_quiet();
     read_buffer(1'b0);
     wait_lane_idle();
+
+    // A whole buffer of ingress lines, random early ends
+    configure_ingress(1'b0, 12'h000, 256);
+    release_edge = upcoming(3);
+    release_buffers(2'b01, release_edge);
+    for (int line = 0; line < 256; line++) begin
+      beats = $urandom_range(1, 4);
+      queue_ingress_line(beats, beats < 4 || $urandom_range(0, 3) == 0, release_edge + 1);
+    end
+    ingress_gap_percent = 20;
+    wait_until_edge(release_edge);
+    wait_owned(0);
+    ingress_gap_percent = 0;
+    wait_edges(10);
+    read_buffer(1'b0);
+    wait_lane_idle();
+    check_counters_quiet();
 
     // Ingress waits while every edge carries a lane write
     configure_ingress(1'b0, 12'($urandom) & 12'hF00, 3);
@@ -2126,7 +2236,7 @@ module vmc_tile_tb;
         received = ring_received.pop_front();
         answers++;
         if (received.frame.address == REG_CONTROL) begin
-          if (received.frame.status != STATUS_ERROR || received.edge_number > edges[1] + 2)
+          if (received.frame.status != STATUS_ERROR || received.edge_number != edges[1] + 1)
             fail("request to a busy station not returned with an error at once");
         end else if (received.frame.address == REG_ID) begin
           if (received.frame.status != STATUS_OK || received.frame.data != ID_VALUE)
@@ -2314,7 +2424,7 @@ module vmc_tile_tb;
     frame = '{1'b1, 4'd0, REG_ING_BASE, 32'h5A0, STATUS_REQUEST};
     ring_drive(frame, sample_edge);
     ring_wait_frame(10, ring_reset_generation, received, got);
-    if (!got || received.frame.status != STATUS_ERROR || received.edge_number > sample_edge + 3)
+    if (!got || received.frame.status != STATUS_ERROR || received.edge_number != sample_edge + 1)
       fail("request for a domain in reset not answered with an error at once");
   endtask
 
@@ -2500,11 +2610,13 @@ module vmc_tile_tb;
   task automatic mbist_with_traffic(input logic [31:0] expected_fail);
     logic [31:0] value;
     longint      bist_start;
+    logic        buffer;
     // Lane traffic offered on every edge across the start
     ready_mode = READY_HIGH;
+    buffer     = core_owns[0] ? 1'b0 : 1'b1;
     for (int request = 0; request < 400; request++) begin
-      push_write(random_supported(1'b0), random_wide(), upcoming(4));
-      push_read(random_supported(1'b0), upcoming(4));
+      push_write(random_supported(buffer), random_wide(), upcoming(4));
+      push_read(random_supported(buffer), upcoming(4));
     end
     wait_edges(30);
     bist_start = edge_count;
@@ -2535,16 +2647,27 @@ module vmc_tile_tb;
     register_write(REG_ING_BASE, 32'h0000_0560);
     register_write(REG_ING_LINES, 32'd12);
 
-    // Egress held on credits through the run
+    // Egress running into the first run, held on credits at the start
     egress_credit_mode = CREDIT_HOLD;
-    configure_egress(1'b1, 12'h100, 16, 8'h00);
+    configure_egress(1'b1, 12'h100, 128, 8'h00);
     register_write(REG_CONTROL, 32'h2);
     release_buffers(2'b10, upcoming(3));
     wait_edges(20);
-    mbist_with_traffic(32'h0);
     egress_credit_mode = CREDIT_PROMPT;
+    mbist_with_traffic(32'h0);
     wait_egress_done();
     wait_owned(1);
+
+    // Ingress beats offered only once the second run has started
+    configure_ingress(1'b0, 12'h200, 4);
+    register_write(REG_CONTROL, 32'h1);
+    release_buffers(2'b01, upcoming(3));
+    wait_edges(10);
+    for (int line = 0; line < 4; line++)
+      queue_ingress_line(4, 1'b0, upcoming(60));
+    mbist_with_traffic(32'h0);
+    wait_owned(0);
+    wait_edges(10);
 
     // Configuration kept, SRAMs hold the last background
     foreach (config_value[register])
@@ -2574,6 +2697,10 @@ module vmc_tile_tb;
     // The stuck bit shows at the samples whose hash names the faulty bank
     read_buffer(1'b0);
     read_buffer(1'b1);
+    fill_buffer(1'b0);
+    fill_buffer(1'b1);
+    read_buffer(1'b0);
+    read_buffer(1'b1);
     wait_lane_idle();
 
     // A clean run clears the flag when bist_active rises
@@ -2584,6 +2711,61 @@ module vmc_tile_tb;
     read_buffer(1'b1);
     wait_lane_idle();
   endtask
+
+  // ==========================================================================
+  // Test: counter saturation
+  // ==========================================================================
+
+  // A supported read and an unsupported write on one buffer at every edge
+  // count once in each counter.
+  task automatic test_saturation();
+    pattern_t read_pattern;
+    pattern_t write_pattern;
+    watchdog_edges = 80000;
+    input_noise    = 1'b0;
+    start_up($urandom_range(4, 40));
+    fill_buffer(1'b0);
+    wait_lane_idle();
+    for (int request = 0; request < 32'h1_0010; request++) begin
+      read_pattern  = random_supported(1'b0);
+      write_pattern = random_unsupported(1'b0);
+      read_queue.push_back('{read_pattern, '0, 0, -1});
+      write_queue.push_back('{write_pattern, '0, 0, -1});
+    end
+    wait_lane_idle(80000);
+    if (rejected_low != 32'hFFFF || collided_low != 32'hFFFF)
+      fail("reference counters not saturated");
+    check_counters_quiet();
+    register_write(REG_REJECTED, 32'h0);
+    check_counters_quiet();
+    register_write(REG_COLLIDED, 32'h0);
+    push_read(random_supported(1'b0), upcoming(4));
+    push_write(random_unsupported(1'b0), '0, upcoming(4));
+    wait_lane_idle();
+    check_counters_quiet();
+    read_buffer(1'b0);
+    wait_lane_idle();
+  endtask
+
+  // ==========================================================================
+  // Reorder tables against the output sample order
+  // ==========================================================================
+
+  function automatic void check_reorder_tables();
+    pattern_t pattern;
+    for (int size = 7; size <= 12; size++) begin
+      for (int line = 0; line < (1 << size) / 16; line++) begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          pattern = egress_line({24'd0, 4'(size), 4'd1}, 12'h0, 1'b0, line);
+          if (lane_address(pattern, lane) != digit_reverse(12'(16 * line + lane), size))
+            fail($sformatf("digit-reversed line %0d lane %0d of size %0d", line, lane, size));
+          pattern = egress_line({24'd0, 4'(size), 4'd2}, 12'h0, 1'b0, line);
+          if (lane_address(pattern, lane) != bit_reverse(12'(16 * line + lane), size))
+            fail($sformatf("bit-reversed line %0d lane %0d of size %0d", line, lane, size));
+        end
+      end
+    end
+  endfunction
 
   // ==========================================================================
   // Run
@@ -2602,6 +2784,7 @@ module vmc_tile_tb;
     scan_in       = '0;
     for (int register = 0; register < 256; register++)
       config_value[register] = reset_value_of(8'(register));
+    check_reorder_tables();
 
     fork
       forever #(clk_period_ns * 1.0ns / 2.0) clk = ~clk;
@@ -2622,6 +2805,7 @@ module vmc_tile_tb;
       "reset_both":   test_reset_both();
       "mbist":        test_mbist();
       "mbist_fault":  test_mbist_fault();
+      "saturation":   test_saturation();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     wait_edges(20);
