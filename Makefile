@@ -54,11 +54,11 @@ tile-early: tile-place
 # Cluster flow
 # ============================================================================
 
-cluster-synth:
-	$(MAKE) -C flow/cluster synth
+cluster-synth: tile-place
+	$(MAKE) -C flow/cluster views synth
 
-cluster-place: tile-place
-	$(MAKE) -C flow/cluster views place image
+cluster-place: cluster-synth
+	$(MAKE) -C flow/cluster place image
 
 cluster-early: cluster-synth
 	$(SIGNOFF) run signoff/vmc_cluster.toml --early $(CLUSTER_RESULTS)/1_2_yosys.v -j $(JOBS) \

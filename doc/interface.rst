@@ -111,8 +111,13 @@ alone             The ``clk`` domain runs on. A register access that has already
 -------------
 
 ``vmc_tile`` has the following ports. Direction is seen from the tile. Every
-input is registered directly behind its pin, and every output is driven from a
-register, with at most a two-input multiplexer between (``lane_rsp_data``).
+output is driven from a register, with at most one two-input gate or
+multiplexer between (``lane_rsp_valid``, ``lane_rsp_err``, ``lane_rsp_data``
+choose between the queue head and the read network's output register).
+Every input is registered behind its pin, except that ``lane_wr_valid``,
+``lane_rd_valid``, ``lane_rsp_ready`` and ``lane_release`` also pass a few
+gates of the credit, queue and ownership logic, because their effect is
+defined at the edge at which they are sampled.
 
 =======================  =====  ======  ========  ===========================================
 Port                     Dir    Width   Clock     Function
