@@ -447,8 +447,9 @@ Addr    Name            Access  Reset           Fields
 0x20    ``BIST_FAIL``   R       0x0             bit 2b+u: SRAM of bank b, buffer u failed
 ======  ==============  ======  ==============  ===========================================
 
-Registers read back as written, including ``ING_BASE`` bits 3:0 and
-values of ``EGR_ORDER`` that the egress engine treats as natural order.
+Registers read back as written, including values of ``EGR_ORDER`` that
+the egress engine treats as natural order, except that ``ING_BASE`` bits 3:0
+read 0.
 Counters are 16 bits and saturate at 0xFFFF. ``ING_COUNT`` and ``EGR_COUNT``
 wrap. An engine is enabled when its ``CONTROL`` bit is set and its line count
 is not zero. ``EGR_ORDER`` sizes outside 7 to 12 and order 3 read as

@@ -51,7 +51,6 @@ lib  = { slow = "build/flow/cluster/tile_views/vmc_tile_slow.lib", fast = "build
 name    = "*"
 driver  = "BUFx4_ASAP7_75t_R"
 load_ff = 4
-against = "mean"
 
 # Shift mode keeps the functional budgets on the functional ports
 [[timing.port]]

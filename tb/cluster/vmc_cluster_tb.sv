@@ -1639,7 +1639,9 @@ module vmc_cluster_tb;
       int          rows;
       logic [31:0] flags_clean [TILES];
       logic [31:0] flags_fault [TILES];
+      logic [31:0] flags_after [TILES];
       logic [31:0] data;
+      int          stuck_bit;
 
       start_up();
       cluster_read(C_BIST_STATUS, data);
@@ -1694,8 +1696,12 @@ module vmc_cluster_tb;
       for (int t = 0; t < TILES; t++)
         writes_blocked[t] = 1'b0;
 
-      // A stuck bit in every SRAM shows that every flag sees its compares
-      vmc_sram_fault_pkg::fault_inject("u_macro", 1 + random_below(30), 1'(random32()));
+      // A stuck bit in every SRAM shows that every flag sees its compares.
+      // Hazard: stuck at the last background's value, so that the final
+      // up(r0) passes and only compares made while bist_active is high set
+      // the flags; a flag that clears all through the run stays low.
+      stuck_bit = 1 + random_below(30);
+      vmc_sram_fault_pkg::fault_inject("u_macro", stuck_bit, CHECKER_0[stuck_bit]);
       mbist_run(cycles, counted);
       vmc_sram_fault_pkg::fault_clear();
       read_fail_flags(flags_fault);
@@ -1724,6 +1730,13 @@ module vmc_cluster_tb;
           fail($sformatf("tile %0d: BIST_FAIL %08h on fault-free SRAMs", t, flags_clean[t]));
       end
 
+      // Fault removed: the next run starts with cleared flags
+      mbist_run(cycles, counted);
+      read_fail_flags(flags_after);
+      for (int t = 0; t < TILES; t++)
+        if (flags_after[t] != 0)
+          fail($sformatf("tile %0d: BIST_FAIL %08h after a fault-free run that followed a faulty one", t, flags_after[t]));
+
       // Reset abandons a running MBIST
       set_random_traffic(1'b1);
       response_mode = 2;
@@ -1743,6 +1756,29 @@ module vmc_cluster_tb;
         fail($sformatf("BIST_STATUS %08h after rst_n during MBIST, idle expected", data));
       wait_cycles(200);
       set_random_traffic(1'b0);
+      wait_lanes_idle();
+
+      // Lanes of every tile, then a new run, after the abandoned one
+      for (int t = 0; t < TILES; t++) begin
+        for (int b = 0; b < 2; b++) begin
+          queue_buffer_writes(t, b, 16);
+          queue_buffer_reads(t, b, 12'h000, 16);
+        end
+      end
+      wait_lanes_idle();
+      cluster_read(C_BIST_STATUS, data);
+      if (data != 0)
+        fail($sformatf("BIST_STATUS %08h before the run after rst_n, idle expected", data));
+      mbist_run(cycles, counted);
+      read_fail_flags(flags_after);
+      for (int t = 0; t < TILES; t++)
+        if (flags_after[t] != 0)
+          fail($sformatf("tile %0d: BIST_FAIL %08h in the run after rst_n abandoned one", t, flags_after[t]));
+      for (int t = 0; t < TILES; t++)
+        for (int b = 0; b < 2; b++)
+          for (int a = 0; a < SAMPLES; a++)
+            memory.either(t, b, 12'(a), CHECKER_0, CHECKER_1);
+      queue_buffer_reads(3, 0, 12'h000, 256);
       wait_lanes_idle();
 
       $display("FIGURE mbist_cycles %0d", cycles);
@@ -1848,6 +1884,29 @@ module vmc_cluster_tb;
       tile_expect(t, T_REJECTED, 32'h0);
       tile_write(t, T_COLLIDED, 32'h1234);
       tile_expect(t, T_COLLIDED, 32'h0);
+
+      // Random data, ignored bits included; the answer keeps the written data
+      begin
+        logic [31:0] value;
+        value = random32();
+        tile_write(t, T_ING_BUFFER, value);
+        tile_expect(t, T_ING_BUFFER, 32'(value[0]));
+        value = random32();
+        tile_write(t, T_ING_BASE, value);
+        tile_expect(t, T_ING_BASE, 32'(value[11:0]), 32'hFFFF_FFF0);
+        value = random32();
+        tile_write(t, T_EGR_BASE, value);
+        tile_expect(t, T_EGR_BASE, 32'(value[11:0]));
+        value = random32();
+        tile_write(t, T_EGR_LINES, value);
+        tile_expect(t, T_EGR_LINES, 32'(value[8:0]));
+        value = random32();
+        tile_write(t, T_EGR_ORDER, value);
+        tile_expect(t, T_EGR_ORDER, value & 32'hF3);
+        value = random32();
+        tile_write(t, T_REJECTED, value);
+        tile_expect(t, T_REJECTED, 32'h0);
+      end
 
       // Read-only registers refuse writes and keep their value
       expect_error(hop, 1'b1, T_ID,        "write of ID");
