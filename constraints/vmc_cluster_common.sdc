@@ -1,0 +1,138 @@
+# ----------------------------------------------------------------------------
+# vmc_cluster_common.sdc
+# Cluster constraints shared by every mode
+# ----------------------------------------------------------------------------
+
+# The mode file sets clk_period, scan_budget, scan_enable and test_enable
+# before this file is sourced. Times are in ps, capacitances in fF.
+
+# ============================================================================
+# Clocks
+# ============================================================================
+
+create_clock -name clk      -period $clk_period [get_ports clk]
+create_clock -name ring_clk -period 5000        [get_ports ring_clk]
+
+set_clock_uncertainty -setup 27 [all_clocks]
+set_clock_uncertainty -hold  8  [all_clocks]
+
+# ============================================================================
+# Drivers and loads
+# ============================================================================
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# ============================================================================
+# Mode pins
+# ============================================================================
+
+# scan_en is the shift enable and the test enable of every clock gate.
+# test_mode makes the reset synchronizers transparent.
+set_case_analysis $scan_enable [get_ports scan_en]
+set_case_analysis $test_enable [get_ports test_mode]
+
+# ============================================================================
+# On-chip variation
+# ============================================================================
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# No instance at this level has only a typical view. The SRAMs sit behind
+# the registered ports of the hardened tile, so no arc of the tile's views
+# passes through one, and their 10% derate belongs to the tile's own runs.
+
+# ============================================================================
+# Port budgets, core clock
+# ============================================================================
+
+# Budgets count from the mean clock arrival at the registers. The helper is
+# sign-off's own and stands beside the signoff command on the path.
+set signoff_command [lindex [auto_execok signoff] 0]
+while {[file type $signoff_command] eq "link"} {
+  set signoff_command [file join [file dirname $signoff_command] [file readlink $signoff_command]]
+}
+source [file join [file dirname [file dirname $signoff_command]] sdc.tcl]
+
+set core_clock [at_mean_arrival clk]
+set ring_clock [at_mean_arrival ring_clk]
+
+# lane ports, buffered only, each core adjacent
+set lane_inputs  [get_ports -filter "direction == input"  lane_*]
+set lane_outputs [get_ports -filter "direction == output" lane_*]
+set_input_delay  {*}$core_clock -max 360 $lane_inputs
+set_input_delay  {*}$core_clock -min 0   $lane_inputs
+set_output_delay {*}$core_clock -max 360 $lane_outputs
+set_output_delay {*}$core_clock -min 0   $lane_outputs
+
+# ingress stream, source far across the die
+set ingress_inputs  [get_ports -filter "direction == input"  ing_*]
+set ingress_outputs [get_ports -filter "direction == output" ing_*]
+set_input_delay  {*}$core_clock -max 490 $ingress_inputs
+set_input_delay  {*}$core_clock -min 0   $ingress_inputs
+set_output_delay {*}$core_clock -max 490 $ingress_outputs
+set_output_delay {*}$core_clock -min 0   $ingress_outputs
+
+# egress stream, sink far across the die
+set egress_inputs  [get_ports -filter "direction == input"  egr_*]
+set egress_outputs [get_ports -filter "direction == output" egr_*]
+set_input_delay  {*}$core_clock -max 450 $egress_inputs
+set_input_delay  {*}$core_clock -min 0   $egress_inputs
+set_output_delay {*}$core_clock -max 450 $egress_outputs
+set_output_delay {*}$core_clock -min 0   $egress_outputs
+
+# ============================================================================
+# Port budgets, ring clock
+# ============================================================================
+
+set_input_delay  {*}$ring_clock -max 2250 [get_ports ring_in_*]
+set_input_delay  {*}$ring_clock -min 0    [get_ports ring_in_*]
+set_output_delay {*}$ring_clock -max 2250 [get_ports ring_out_*]
+set_output_delay {*}$ring_clock -min 0    [get_ports ring_out_*]
+
+# ============================================================================
+# Port budgets, scan chains
+# ============================================================================
+
+# Scan ports have no budget in the specification, and the mode file gives
+# theirs. A chain holds registers of one clock only, and which clock a chain
+# port serves is known only after stitching, so both clocks take every chain
+# port.
+foreach clock_words [list $core_clock $ring_clock] {
+  set_input_delay  {*}$clock_words -add_delay -max $scan_budget [get_ports scan_in*]
+  set_input_delay  {*}$clock_words -add_delay -min 0            [get_ports scan_in*]
+  set_output_delay {*}$clock_words -add_delay -max $scan_budget [get_ports scan_out*]
+  set_output_delay {*}$clock_words -add_delay -min 0            [get_ports scan_out*]
+}
+
+# ============================================================================
+# Clock crossings
+# ============================================================================
+
+# clk and ring_clk are asynchronous. Every crossing is a held bus behind a
+# two-flop synchronizer, so its data is bounded to one core period, which
+# lets it settle before the synchronized control is seen. Hold has no
+# meaning between asynchronous clocks.
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk]      -to [get_clocks ring_clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk]      -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+
+# ============================================================================
+# Resets
+# ============================================================================
+
+# rst_n and ring_rst_n are asynchronous inputs into the two-flop synchronizers
+# at the west end of the spine. Each is bounded to one period of its own
+# clock, and has no hold check, since its edges bear no relation to the
+# clock. A bound alone leaves the synchronizer unconstrained in check_setup,
+# so each reset also gets a zero input delay on its own clock.
+set_input_delay 0 -clock clk      [get_ports rst_n]
+set_input_delay 0 -clock ring_clk [get_ports ring_rst_n]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay 5000        -ignore_clock_latency -from [get_ports ring_rst_n]
+set_false_path -hold -from [get_ports rst_n]
+set_false_path -hold -from [get_ports ring_rst_n]

@@ -1,0 +1,110 @@
+# ----------------------------------------------------------------------------
+# config.mk
+# ORFS settings of the vmc_cluster top
+# ----------------------------------------------------------------------------
+
+CLUSTER_FLOW    := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+CLUSTER_ROOT    := $(abspath $(CLUSTER_FLOW)/../..)
+CLUSTER_SCRIPTS := $(CLUSTER_ROOT)/flow/scripts
+export CLUSTER_SCRIPTS
+
+export PLATFORM         = asap7
+export DESIGN_NAME      = vmc_cluster
+export DESIGN_NICKNAME  = vmc_cluster
+
+# ============================================================================
+# Tile views
+# ============================================================================
+
+# The routed tile's abstract is taken by setting TILE_VIEWS.
+TILE_VIEWS      ?= $(CLUSTER_ROOT)/build/flow/cluster/tile_views
+TILE_LEF        ?= $(TILE_VIEWS)/vmc_tile.lef
+TILE_LIB_SLOW   ?= $(TILE_VIEWS)/vmc_tile_slow.lib
+TILE_LIB_FAST   ?= $(TILE_VIEWS)/vmc_tile_fast.lib
+
+export ADDITIONAL_LEFS  = $(TILE_LEF)
+export ADDITIONAL_LIBS  = $(TILE_LIB_SLOW)
+
+# ============================================================================
+# Design
+# ============================================================================
+
+# The tile is a hardened block, taken from its views
+export VERILOG_FILES    = $(sort $(wildcard $(CLUSTER_ROOT)/rtl/common/*.sv)) \
+                          $(CLUSTER_ROOT)/rtl/tile/vmc_ring_station.sv \
+                          $(sort $(wildcard $(CLUSTER_ROOT)/rtl/cluster/*.sv))
+export SDC_FILE         = $(CLUSTER_ROOT)/constraints/vmc_cluster_func.sdc
+export CLUSTER_SDC_FILES = $(foreach mode,func shift mbist,$(CLUSTER_ROOT)/constraints/vmc_cluster_$(mode).sdc)
+
+# ============================================================================
+# Corners
+# ============================================================================
+
+# Synthesis maps at the slow corner; every later step loads both corners,
+# each with the tile's view of that corner.
+export CORNER           = WC
+export CORNERS          = slow fast
+export SLOW_LIB_FILES   = $(WC_NLDM_LIB_FILES) $(TILE_LIB_SLOW)
+export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(TILE_LIB_FAST)
+
+# The first flavor gives the flops and the clock buffers.
+export ASAP7_USE_VT     = RVT LVT SLVT
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+export SYNTH_HDL_FRONTEND = slang
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+# Two rows of tiles around the spine, a strip of rows for the lane buffers
+# along the north and south edges, and a narrow channel at each end. The
+# outline follows from the tile's size.
+export CLUSTER_CHANNEL      = 10
+export CLUSTER_SPINE        = 40
+export CLUSTER_STRIP        = 6
+export CLUSTER_EDGE         = 10
+export PRE_FLOORPLAN_TCL    = $(CLUSTER_SCRIPTS)/cluster_outline.tcl
+
+export MACRO_ROWS_HALO_X    = 1
+export MACRO_ROWS_HALO_Y    = 1
+export MACRO_PLACEMENT_TCL  = $(CLUSTER_SCRIPTS)/cluster_floorplan.tcl
+export POST_MACRO_PLACE_TCL = $(CLUSTER_SCRIPTS)/cluster_pins.tcl
+export PDN_TCL              = $(CLUSTER_SCRIPTS)/cluster_pdn.tcl
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+# The timing-driven placer strips buffers before it starts, the port buffers
+# among them, so placement is wirelength-driven and setup is repaired after
+# it. Routability mode spent half an hour estimating congestion over the
+# tiles for a sparse spine.
+export DONT_BUFFER_PORTS      = 1
+export GPL_TIMING_DRIVEN      = 0
+export GPL_ROUTABILITY_DRIVEN = 0
+export PLACE_DENSITY          = 0.60
+
+export CLUSTER_PORT_BUFFER    = BUFx4_ASAP7_75t_R
+export PRE_GLOBAL_PLACE_TCL   = $(CLUSTER_SCRIPTS)/cluster_port_buffers.tcl
+export POST_GLOBAL_PLACE_TCL  = $(CLUSTER_SCRIPTS)/cluster_place_checks.tcl
+export POST_DETAIL_PLACE_TCL  = $(CLUSTER_SCRIPTS)/cluster_place_repair.tcl
+
+# ============================================================================
+# Routing layers
+# ============================================================================
+
+export MIN_ROUTING_LAYER      = M2
+export MAX_ROUTING_LAYER      = M7
+
+# ============================================================================
+# Reports
+# ============================================================================
+
+# The stock metrics took eleven minutes a placement step; the placed timing
+# is reported by cluster_place_repair.tcl instead.
+export SKIP_REPORT_METRICS    = 1
+export PRE_FINAL_REPORT_TCL   = $(CLUSTER_SCRIPTS)/cluster_layer_rc.tcl

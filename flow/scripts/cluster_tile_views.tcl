@@ -1,0 +1,49 @@
+# ----------------------------------------------------------------------------
+# cluster_tile_views.tcl
+# Provisional tile abstract and timing view, one corner
+# ----------------------------------------------------------------------------
+
+source $::env(SCRIPTS_DIR)/util.tcl
+
+# With several corners loaded, every view got the slow clock-to-output, so
+# each session writes one corner only.
+if {[llength $::env(CORNERS)] != 1} {
+  utl::error FLW 941 "Write the tile views one corner a session, not $::env(CORNERS)."
+}
+set view_corner $::env(CORNERS)
+
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(TILE_ODB)
+
+# ============================================================================
+# Constraints
+# ============================================================================
+
+# The tile's clocks and functional mode, without its drivers, loads and
+# derates. write_timing_model counts an input's driving cell into every arc,
+# and the cluster puts its own derates on the tile.
+create_clock -name clk      -period 904.2 [get_ports clk]
+create_clock -name ring_clk -period 5000  [get_ports ring_clk]
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+# The model's clock tree path is always the propagated latency, so the arcs
+# must count it too. With an ideal clock here, the unbuffered clock gates
+# gave 1.5 ns of latency and arcs without it, and the cluster read the tile's
+# outputs 875 ps before the clock edge.
+set_propagated_clock [all_clocks]
+
+# ============================================================================
+# Views
+# ============================================================================
+
+file mkdir $::env(TILE_VIEWS)
+write_timing_model -scene $view_corner -library_name vmc_tile_$view_corner -cell_name vmc_tile \
+  $::env(TILE_VIEWS)/vmc_tile_$view_corner.lib
+if {$view_corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $::env(TILE_VIEWS)/vmc_tile.lef
+}
+utl::info FLW 942 "Tile views of corner $view_corner written from $::env(TILE_ODB)."
