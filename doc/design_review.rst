@@ -141,3 +141,76 @@ following cases, each of which held for the plan as written.
      - A response queue of 6 entries accepts only six reads in eight cycles, so an FFT takes about 2,040 cycles.
      - Queue and credits of 8 entries (``L_rd`` + 2).
      - Bench ``workload``: no lane stall, FFT cycles.
+
+2. Results
+==========
+
+The following table gives the result of each covering test or run on the
+design as committed. "Bench" results are from ``signoff run --only
+lock,design,bench,mutants`` on both levels, "model" from ``make model``, and
+placement figures from the run records. An item marked open has not been
+run yet and stands in the pending list.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - ID
+     - Result
+   * - DR1
+     - Model proof passes, 0 of 245,760 requests failing. The read network in
+       write order fails 208,896 of them. Tile bench ``patterns`` passes.
+   * - DR2
+     - Tile bench ``backpressure`` (two seeds) and cluster bench ``lanes`` and
+       ``streams`` pass with random ``lane_rsp_ready``. Read latency 6.
+   * - DR3
+     - Tile bench ``reset_core``, ``reset_ring``, ``reset_both`` and cluster
+       bench ``resets`` (two seeds, one from a random start) pass.
+   * - DR4
+     - The same runs pass. The mutant that inverts the rule "ignore a request
+       that was high at release" survives, because at the minimum reset
+       length that case cannot arise; the rule is a second guard.
+   * - DR5
+     - Open: the four-state simulation from X is not written yet.
+   * - DR6
+     - Open: no clock tree has been built, and flat timing is not written yet.
+   * - DR7
+     - Cluster bench ``workload`` measures read latency 6 at the cluster pins.
+       The tile budgets are in the specification, section 7.2.
+   * - DR8
+     - ``TILES`` = 7 was seen to stop elaboration in Yosys, Verilator and
+       Icarus by hand during RTL development. No committed test runs it yet.
+   * - L1
+     - Cluster bench ``workload`` offers ingress throughout the FFT and passes.
+   * - L2
+     - With 8 tiles every ``ing_tdest`` names a tile, so the cluster bench
+       checks only that ``ING_DROPPED`` stays 0. Dropping was exercised with 6
+       tiles in a development simulation only.
+   * - L3
+     - Cluster bench ``mbist`` starts MBIST with lane traffic in flight and
+       passes.
+   * - L4
+     - The mbist constraints hold the registered command state inside the
+       tile. Early sign-off checks pass on the tile; mbist-mode slack has not
+       been judged on a routed layout.
+   * - L5
+     - Placed tile at SS with the SRAM derates: setup +8.3 ps (``tile-place-4``).
+   * - L6
+     - Cluster bench ``streams`` (two seeds) with random ``egr_tready`` passes.
+   * - S1
+     - Tile bench ``streams`` and cluster bench ``workload`` and ``streams``
+       pass.
+   * - S2
+     - ``TILES`` is 8. Cluster bench ``mbist`` reports 256 SRAMs tested and
+       none failing.
+   * - S3
+     - The func constraints hold no case value on ``bist_active``. Early
+       sign-off checks pass; func slack on a routed layout has not been judged.
+   * - S4
+     - Tile and cluster reset runs pass, with ``rst_n`` at the minimum length
+       during a waiting ring write. See DR4 for the surviving mutant.
+   * - S5
+     - Tile bench ``ring`` passes, including the answer waiting behind a
+       passing frame and the busy station.
+   * - S6
+     - Cluster bench ``workload``: 1,584 cycles for the FFT and no lane stall.

@@ -320,8 +320,29 @@ Tile ports             Budget (in, out)          Derivation
 =======
 
 The plan estimated 24,000 cells a tile and 12,000 in the spine. The response
-queue of 8 entries adds about 4,100 flops and 1,500 multiplexer cells a tile.
-The tile count is 8: the requirements ask for MBIST on 256 SRAMs and a
+queue of 8 entries alone adds about 4,100 flops and 1,500 multiplexer cells
+a tile. The sizes measured in the first full-size runs are given in the
+following table (run records ``tile-place-4`` and ``cluster-place-1``).
+
+=================================  ================  ==================
+Item                               Planned           Measured
+=================================  ================  ==================
+Tile cells after synthesis         24,000            38,106 (32 SRAMs)
+Tile flops                         about 8,800       9,087
+Tile cells after placement         --                38,840 (no taps)
+Spine cells after synthesis        12,000            20,493
+Tile outline                       180 x 145 um      179.28 x 177.39 um
+Cluster outline                    760 x 350 um      767.2 x 406.9 um
+Cluster, placed cells              204,000           about 332,000
+=================================  ================  ==================
+
+The tile count stays at 8. The requirements ask for MBIST on 256 SRAMs and a
 cluster that serves eight cores, and six tiles would also lose the clock
-entry between tiles 1 and 2. The planned size follows the measured cell
-count at 8 tiles, recorded in the README, and is never padded or cut.
+entry between tiles 1 and 2, so the planned size is corrected to the
+measured count of about 332,000 placed cells rather than the tile count
+reduced. Most of the growth is in registers that the function needs: the
+response queue (4,104 flops a tile), the two network pipelines (2,080),
+the collars' expected-data and command copies (1,120), and in the spine the
+egress buffers of four beats a tile (4,128 flops) and the merge skids
+(1,056). The tile's extra height goes into its north band, which holds the
+lane-side registers, and the cluster is still about twice as wide as tall.
