@@ -210,7 +210,8 @@ run yet and stands in the pending list.
      - Tile and cluster reset runs pass, with ``rst_n`` at the minimum length
        during a waiting ring write. See DR4 for the surviving mutant.
    * - S5
-     - Tile bench ``ring`` passes, including the answer waiting behind a
-       passing frame and the busy station.
+     - Tile bench ``ring`` and cluster bench ``ring`` pass. The cluster bench
+       puts a second frame on the ring on purpose to check the passing frame
+       and the busy station.
    * - S6
      - Cluster bench ``workload``: 1,584 cycles for the FFT and no lane stall.
