@@ -103,8 +103,12 @@ module vmc_tile_tb;
       $display("ERROR edge %0d ring %0d: %s", edge_count, ring_edge_count, message);
     if (errors == 30)
       $display("ERROR further errors not shown");
-    if (errors == 500)
-      finish_run();
+    // Stop here rather than through finish_run, which calls fail itself.
+    if (errors == 500) begin
+      $display("run %s seed %0d: stopped after %0d errors", test_name, seed, errors);
+      $display("BENCH FAIL");
+      $finish;
+    end
   endfunction
 
   function automatic void note(string message);
