@@ -17,19 +17,24 @@ set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold  8  [all_clocks]
 
 # ============================================================================
-# Drivers and loads
+# Drivers, loads and slew
 # ============================================================================
 
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
+
+# The tile's views carry no slew limit on their pins, and spine wires into
+# them went unrepaired, up to 1.7 ns of slew at a tile's scan input. Data
+# pins take the cells' own 320 ps limit.
+set_max_transition -data_path 320 [all_clocks]
 
 # ============================================================================
 # Mode pins
 # ============================================================================
 
 # scan_en is the shift enable and the test enable of every clock gate.
-# test_mode makes the reset synchronizers transparent.
 set_case_analysis $scan_enable [get_ports scan_en]
+# test_mode makes the reset synchronizers transparent, during scan only.
 set_case_analysis $test_enable [get_ports test_mode]
 
 # ============================================================================
@@ -116,9 +121,13 @@ foreach clock_words [list $core_clock $ring_clock] {
 # two-flop synchronizer, so its data is bounded to one core period, which
 # lets it settle before the synchronized control is seen. Hold has no
 # meaning between asynchronous clocks.
+# Core to ring: held bus, bounded to one core period.
 set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk]      -to [get_clocks ring_clk]
+# Ring to core: held bus, bounded to one core period.
 set_max_delay $clk_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+# Core to ring: no hold check between asynchronous clocks.
 set_false_path -hold -from [get_clocks clk]      -to [get_clocks ring_clk]
+# Ring to core: no hold check between asynchronous clocks.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 
 # ============================================================================

@@ -7,8 +7,8 @@ set clk_period  904.2
 set scan_enable 0
 set test_enable 0
 
-# Scan ports carry nothing in functional operation, so their wires to the
-# west edge keep the whole period.
-set scan_budget 0
+# The scan flops' SI arcs stay timed with scan_en low, so the chain ports
+# take the same spine hop budget as the tile's own.
+set scan_budget 300
 
 source constraints/vmc_cluster_common.sdc

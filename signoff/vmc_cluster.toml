@@ -78,7 +78,8 @@ input_ns  = [0.0, 2.25]
 output_ns = [0.0, 2.25]
 
 # Scan ports carry data only in shift, where the tester's budget is half the
-# 5 ns shift period; in the other modes they are timed from the clock edge.
+# 5 ns shift period; in the other modes they take the spine hop budget of the
+# tile's own scan ports.
 [[timing.port]]
 name      = ["scan_in*", "scan_out*"]
 modes     = ["shift"]
@@ -88,8 +89,8 @@ output_ns = [0.0, 2.5]
 [[timing.port]]
 name      = ["scan_in*", "scan_out*"]
 modes     = ["func", "mbist"]
-input_ns  = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns  = [0.0, 0.30]
+output_ns = [0.0, 0.30]
 
 # -----------------------------------------------------------------------------
 # Scan

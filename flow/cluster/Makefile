@@ -75,14 +75,9 @@ global_place:
 place:
 	$(ORFS) place
 
-KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef
-IMAGE_LEFS = $(KIT_LEF)/asap7_tech_1x_201209.lef \
-             $(foreach flavor,R L SL,$(KIT_LEF)/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
-             $(TILE_VIEWS)/vmc_tile.lef
-
 image: place
 	cd $(ROOT) && openroad -exit -no_init -python flow/scripts/cluster_image.py \
-	  $(WORK)/results/3_place.odb $(WORK)/reports/vmc_cluster_placed.png --lef $(IMAGE_LEFS)
+	  $(WORK)/results/3_place.odb $(WORK)/reports/vmc_cluster_placed.png
 
 # Any other ORFS target, for example orfs-do-3_3_place_gp
 orfs-%:

@@ -1,0 +1,110 @@
+===================
+Cotillion-VMC runs
+===================
+
+1. Run table
+============
+
+Every flow run that decided something is listed below. Timing is at the slow
+corner (SS, 0.63 V, 100 C) with 5% OCV, 27 ps of setup uncertainty and ideal
+clocks, from the flow's own report after detailed placement and repair. Hold
+is at the fast corner with ideal clocks, before any clock tree. Overflow and
+DRC count need global and detailed routing, which no run has reached yet.
+
+===============  =========  ============  ========  ========  ========  ========  ===  ============
+Run              RTL        Stage         WNS (ps)  TNS (ps)  Hold      Overflow  DRC  Area (um2)
+===============  =========  ============  ========  ========  ========  ========  ===  ============
+tile-place-1     early      placement     +31.5     0         -9.6      --        --   56.2%
+tile-place-2     early      placement     +17.0     0         -9.9      --        --   56.1%
+tile-place-3     4ab2223    placement     +33.6     0         -13.0     --        --   56.2%
+tile-place-4     68d365f    placement     +8.3      0         -9.9      --        --   17,475
+===============  =========  ============  ========  ========  ========  ========  ===  ============
+
+The area column gives the placed design area (cells, taps and SRAMs) where
+it was recorded, and the utilization otherwise. The tile's core is 177.12 x
+175.50 um in every run.
+
+2. Records
+==========
+
+2.1 tile-place-1 to tile-place-3: first placements of the full tile
+--------------------------------------------------------------------
+
+The first synthesis of the full tile gave 37,536 cells including the 32
+SRAMs (16,250 um2, 9,087 flops, 25 clock gates), against the plan's
+estimate of 24,000. The floorplan sizes the core from the measured area at
+56% utilization, so the tile came out 177 x 175 um instead of the planned
+180 x 145, the extra height going into the north band (66 um), where the
+lane-side port registers, the response queue and the network stages sit.
+
+::
+
+  [INFO FLW-0904] cells 5905.5 um2 (scan flops counted), macros 11235.8 um2, taps about 7966
+  [INFO FLW-0905] core 177.120 x 175.230 um at 56.0% utilization
+  [INFO FLW-0925] 9087 flops replaced by scan flops, 25 clock gates on scan_en
+
+Run 2 ordered the scan chains and scan ports by column, which cut the worst
+``scan_out`` path from 389 ps to 255 ps, and added the 10% derate on the
+SRAM's setup and hold checks. Run 3 took the RTL as committed with the tile
+units. Setup was met in all three. The 175 hold misses of run 3 are mostly
+on SRAM ``wd_in`` pins (126), which the clock tree is planned to cover by
+clocking the SRAMs early.
+
+2.2 tile-place-4: committed RTL, through the CI path
+----------------------------------------------------
+
+This run was started by ``make tile-early`` on a clean build folder and took
+29 minutes on 6 cores, with the early sign-off checks at the end. The placed
+tile meets setup at SS by 8.3 ps. Its worst path runs from the
+``lane_release`` input through the stream engines' arming logic into the
+load enables of the ingress line registers::
+
+  400.0  400.0 ^ input external delay
+  101.5  501.5 ^ lane_release[1] (in)
+  ...      ...   NAND2, OA21, OR3, OR2, three buffers to 17 loads, AO21
+   33.8  845.6 v u_ingress.line_base[5]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L)
+          853.9   data required time
+            8.3   slack (MET)
+
+The margin will not survive the clock tree and routing. The RTL change that
+follows is to compute the arming condition of each buffer from registers
+only, so that one gate and a buffer tree follow the pin. The floorplan and
+scan check passed all its items::
+
+  PASS utilization: 56.2% (cells, taps and macros over the core), target 56 +/- 3
+  PASS macro orientation: buffer A MY, buffer B R0
+  PASS scan chains: 32 chains, 98 to 290 flops, every flop once
+  PASS SLVT share: 10.9% of 38840 cells, limit 35%
+
+``signoff run --early`` on the placed database passed lock, placement (taps),
+sdc (30 items), constrained (26) and exceptions (3), with 60,810 timed
+endpoints and 11 exceptions covering 726 endpoints.
+
+Not checked in these runs: clock tree, routing, congestion, IR drop,
+extracted timing and hold after the tree.
+
+2.3 Cluster bench: input race under Verilator
+---------------------------------------------
+
+The first runs of the cluster bench failed 8 of 11 runs on the RTL, with
+responses shown twice, late ``lane_owned``, lost credits, ingress lines
+written without their beats and egress beats changing under a low
+``egr_tready``. Probes at the falling edge showed ``lane_rsp_ready`` low and
+``lane_rsp_valid`` high while the RTL's ``transfer`` net read 1. The bench
+wrote the DUT's inputs with nonblocking assignments from class methods, and
+Verilator applied them after the edge without evaluating the nets that read
+them, so any input that reached a register through a net was seen one edge
+late. The RTL was first changed to read these pins inside its register
+processes, which made the runs pass but did not remove the cause. The bench
+now drives every input 0.1 ns after the clock edge and samples outputs with
+clocking blocks. A monitor counts no input changing at a clock edge, and the
+bench passes on the RTL of commit 4ab2223, in which the cluster's ingress and
+egress pin stages still read their pins through nets. The tile bench drives
+its inputs at the falling edge and never had the race.
+
+=======================  ====================  ====================
+Cluster bench, 11 runs   RTL of 4ab2223        RTL of 2c8ebb4
+=======================  ====================  ====================
+Bench before the fix     5 pass, 6 fail        11 pass
+Bench after the fix      11 pass               11 pass
+=======================  ====================  ====================
