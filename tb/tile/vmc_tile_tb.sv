@@ -2682,9 +2682,25 @@ module vmc_tile_tb;
     wait_lane_idle();
   endtask
 
+  // Stuck bit at the last background's value: the final up(r0) passes, so
+  // only mid-run compares set the flag, and a flag cleared while the run
+  // goes on reads 0 at the end.
+  task automatic mbist_mid_run_fault(input int bank, input int buffer);
+    string suffix;
+    fault_bank   = bank;
+    fault_buffer = buffer;
+    fault_bit    = $urandom_range(0, 31);
+    fault_value  = bist_background[fault_bit];
+    suffix = $sformatf("gen_bank[%0d].u_bank.u_sram_%s.u_macro", fault_bank, fault_buffer ? "b" : "a");
+    note($sformatf("stuck-at-%0d on bit %0d of %s", fault_value, fault_bit, suffix));
+    vmc_sram_fault_pkg::fault_inject(suffix, fault_bit, fault_value);
+    fault_active = 1'b1;
+    mbist_with_traffic(32'h1 << (2 * fault_bank + fault_buffer));
+  endtask
+
   task automatic test_mbist_fault();
     string suffix;
-    watchdog_edges = 40000;
+    watchdog_edges = 60000;
     start_up($urandom_range(4, 40));
     fault_bank   = $urandom_range(0, 15);
     fault_buffer = $urandom_range(0, 1);
@@ -2706,6 +2722,11 @@ module vmc_tile_tb;
     read_buffer(1'b0);
     read_buffer(1'b1);
     wait_lane_idle();
+
+    // Bank 10 buffer B, then bank 14 buffer B: its flag alone, bit 29 of
+    // BIST_FAIL, read exactly over the ring, bank 10's cleared at the rise
+    mbist_mid_run_fault(10, 1);
+    mbist_mid_run_fault(14, 1);
 
     // A clean run clears the flag when bist_active rises
     vmc_sram_fault_pkg::fault_clear();
