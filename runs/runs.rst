@@ -18,6 +18,7 @@ tile-place-1     early      placement     +31.5     0         -9.6      --      
 tile-place-2     early      placement     +17.0     0         -9.9      --        --   56.1%
 tile-place-3     4ab2223    placement     +33.6     0         -13.0     --        --   56.2%
 tile-place-4     68d365f    placement     +8.3      0         -9.9      --        --   17,475
+cluster-place-1  ff1a7a3    placement     -481.8    --        --        --        --   260,604
 ===============  =========  ============  ========  ========  ========  ========  ===  ============
 
 The area column gives the placed design area (cells, taps and SRAMs) where
@@ -83,7 +84,41 @@ endpoints and 11 exceptions covering 726 endpoints.
 Not checked in these runs: clock tree, routing, congestion, IR drop,
 extracted timing and hold after the tree.
 
-2.3 Cluster bench: input race under Verilator
+2.3 cluster-place-1: eight tiles around the spine
+-------------------------------------------------
+
+The cluster was placed with provisional views of the placed tile (LEF and
+one Liberty file a corner, each written in a session of its own). The die is
+767.2 x 406.9 um, about 1.9 times as wide as tall, with the tiles of 179.28 x
+177.39 um in two rows and the spine between them::
+
+  [INFO FLW-0952] Tile 179.280 x 177.390 um, die 767.232 x 406.890 um.
+  Design area 260604 um^2 84% utilization.
+
+The spine logic gathers at the four column points of the ingress bus and the
+egress merge chain, and the lane-port buffers sit in the strips along the
+north and south edges, directly outside each tile's lane pins.
+
+.. image:: vmc_cluster_placed.png
+   :width: 600
+
+The 40 worst paths of ``clk`` are all scan-chain ports in func mode. A tile's
+scan output leaves its south-west corner about 430 ps after the clock in the
+provisional view, then crosses up to 700 um of spine to the west edge, where
+the 300 ps chain budget leaves no room::
+
+  430.8  430.8 v gen_tile[3].u_tile/scan_out[27] (vmc_tile)
+   ...    ...    six repeaters along the spine
+  367.3 1052.3 v scan_out[131] (out)
+        -471.0   slack (VIOLATED)
+
+The chain ports carry data only in shift, at 5 ns, where they fit easily. The
+fix is a spine register on each tile chain's input and output, which also
+keeps the shift path short, or a chain budget in func mode that reflects the
+die. Functional paths were not reported separately in this run, so their
+worst slack is still to be read. Not checked: clock tree, routing, IR drop.
+
+2.4 Cluster bench: input race under Verilator
 ---------------------------------------------
 
 The first runs of the cluster bench failed 8 of 11 runs on the RTL, with

@@ -31,7 +31,7 @@ Each figure names the run that produced it; runs are listed in
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, setup at SS with 5% OCV | 904.2 ps, WNS >= 0 | tile +8.3 ps after placement, ideal clocks | tile-place-4 |
-| Cluster setup at SS after placement | WNS >= 0 | functional paths met; scan ports -300 ps in func mode, provisional tile views | cluster-place-1 |
+| Cluster setup at SS after placement | WNS >= 0 | -481.8 ps on scan-chain ports in func mode (provisional tile views); functional paths not yet reported apart | cluster-place-1 |
 | Hold at FF, setup and hold after routing | >= 0 | not measured: no clock tree or routing yet | -- |
 | Read latency | at most 7 cycles | 6 at the tile and at the cluster pins | benches, workload |
 | Write readable after | at most 5 cycles | 1 | benches, workload |
