@@ -71,6 +71,12 @@ export PDN_TCL                = $(TILE_FLOW)/tile_pdn.tcl
 export PRE_IO_PLACEMENT_TCL   = $(TILE_FLOW)/tile_pins.tcl
 export IO_PLACER_H            = M4
 export IO_PLACER_V            = M5
+# Three M5 tracks at least between pins. Two apart, the lane pins packed 104
+# to each 10 um over x = 30 to 90 um, and every one of the 1,994 markers
+# left after detailed routing lay under them (tile-route-4). Three apart,
+# they spread over the whole north edge, 69 or 70 to each 10 um, and placed
+# setup slack stayed within 4 ps.
+export PLACE_PINS_ARGS        = -min_distance 3 -min_distance_in_tracks
 export PLACE_DENSITY          = 0.62
 export POST_GLOBAL_PLACE_TCL  = $(TILE_FLOW)/tile_global_place.tcl
 export POST_DETAIL_PLACE_TCL  = $(TILE_FLOW)/tile_place_repair.tcl
@@ -124,6 +130,16 @@ export GDS_ALLOW_EMPTY        = fakeram7_256x32
 # Repair
 # -----------------------------------------------------------------------------
 
-export SETUP_SLACK_MARGIN     = 0
-export HOLD_SLACK_MARGIN      = 10
+# The flow's final report read setup +3.7 ps and hold -8.4 ps, where
+# sign-off read -7.5 ps and -10.0 ps (tile-route-4), and hold inside the
+# cluster comes out a few ps worse than in the tile alone, so both repairs
+# aim 20 ps beyond zero.
+export SETUP_SLACK_MARGIN     = 20
+export HOLD_SLACK_MARGIN      = 20
 export TNS_END_PERCENT        = 100
+
+# Design repair keeps 20% below the slew and capacitance limits, since the
+# placement estimate left 119 pins over the 0.32 ns limit once extracted
+# (tile-route-4).
+export SLEW_MARGIN            = 20
+export CAP_MARGIN             = 20

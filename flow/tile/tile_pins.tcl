@@ -31,3 +31,16 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   place_pin -pin_name "scan_out\[$chain\]" -layer M5 -location [list [expr {$x + 2 * $track}] 0.042] \
     -pin_size {0.024 0.084}
 }
+
+# -----------------------------------------------------------------------------
+# Clock pin
+# -----------------------------------------------------------------------------
+
+# clk stands at the middle of the south edge, between the ports of chains 15
+# and 16, so that the trunk to the registers' centre is short. At x = 16.7 um,
+# where the pin placer put it, the trunk cost 114 ps at SS before its first
+# branch; in a copy of the placement with the pin at the middle, the tree
+# gave 252.5 ps at SS against 283.6 ps (tile-cts-2).
+set center [expr {([$core xMin] + [$core xMax]) / 2.0 / $dbu}]
+set x      [expr {$track_base + round(($center - $track_base) / $track) * $track}]
+place_pin -pin_name clk -layer M5 -location [list $x 0.042] -pin_size {0.024 0.084}

@@ -12,7 +12,7 @@ estimate_parasitics -placement
 # its 9,000 loads on the port. It is freed for one repair to get a buffer
 # tree, and held at its functional value again.
 unset_case_analysis [get_ports scan_en]
-repair_design -verbose
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
 set_case_analysis 0 [get_ports scan_en]
 
 repair_timing -setup -repair_tns 100 -verbose

@@ -4,6 +4,10 @@
 # -----------------------------------------------------------------------------
 
 set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# Buffer between the last flop of each chain and its scan_out port
+set scan_out_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
 
 # The port that a net comes from, through buffers, inverters and clock gates
 proc source_port {net} {
@@ -136,10 +140,19 @@ foreach {clock count} [list clk $core_chains ring_clk $ring_chains] {
       }
     }
 
-    # The output port leaves its tie cell for the last flop of the chain.
+    # The output port leaves its tie cell for a buffer after the last flop
+    # of the chain, placed at the pin, so that the flop drives no wire out
+    # to the cluster (tile-route-4 left 30 ports on a flop alone).
     set tied [$scan_out getNet]
     $scan_out disconnect
-    $scan_out connect $previous
+    set buffer [odb::dbInst_create $block $scan_out_master "scan_out_${chain}_buffer"]
+    set out_net [odb::dbNet_create $block "scan_out_${chain}_net"]
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm Y] connect $out_net
+    $scan_out connect $out_net
+    set pin_box [$scan_out getBBox]
+    $buffer setLocation [$pin_box xMin] [expr {[[$block getCoreArea] yMin] + $dbu}]
+    $buffer setPlacementStatus PLACED
     if {$tied ne "NULL" && ![llength [$tied getBTerms]]} {
       set drivers {}
       set loads 0
