@@ -123,17 +123,26 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(CLUSTER_SCRIPTS)/cluster_post_cts.tcl
 
 # Mean register arrival behind the tile's clk pin at the slow corner, in
-# ps, from the tile's tree database read as its views are written (range
-# 142 to 197 ps)
-export CLUSTER_TILE_INSERTION = 168
+# ps, written beside the tile's views by the session that writes their slow
+# corner (flow/scripts/tile_insertion.tcl), from the routed tile once its
+# views are ready and from its tree database before. A figure entered here
+# by hand (168 ps from the provisional views) left the routed tile's
+# registers 120 ps late against the spine (cluster-route-3).
+export CLUSTER_TILE_INSERTION = $(shell cat $(TILE_VIEWS)/vmc_tile_insertion.txt 2>/dev/null)
 
 # Repair after global routing converges on this tree (cluster-cts-3: 97
 # setup endpoints and 278 hold buffers), so it stays on.
 export SKIP_INCREMENTAL_REPAIR = 0
 
-export SETUP_SLACK_MARGIN     = 0
-export HOLD_SLACK_MARGIN      = 10
+# Repair aims beyond zero by the gap between the flow's estimate and the
+# extracted sign-off, and design repair keeps 20% below the slew and
+# capacitance limits, since 38 pins ended over 0.32 ns once extracted
+# (cluster-route-3).
+export SETUP_SLACK_MARGIN     = 10
+export HOLD_SLACK_MARGIN      = 20
 export TNS_END_PERCENT        = 100
+export SLEW_MARGIN            = 20
+export CAP_MARGIN             = 20
 
 # ============================================================================
 # Routing layers

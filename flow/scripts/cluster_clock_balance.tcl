@@ -119,6 +119,10 @@ pad_groups $branches latest "Spine branches"
 # is later than that, the whole spine is delayed at its root first, once,
 # and the other columns are then padded to the new time.
 set insertion $::env(CLUSTER_TILE_INSERTION)
+if {![string is double -strict $insertion] || $insertion <= 0} {
+  utl::error FLW 979 "The tile's insertion delay reads '$insertion'; its views hold no vmc_tile_insertion.txt."
+}
+utl::info FLW 978 "Tile clk pins due $insertion ps ahead of the spine's registers."
 estimate_parasitics -placement
 set spine  [mean_arrival $spine_flops slow]
 set latest [tcl::mathfunc::max {*}[lmap {net pins} $columns { mean_arrival $pins slow }]]

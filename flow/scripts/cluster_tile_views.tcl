@@ -45,5 +45,11 @@ write_timing_model -scene $view_corner -library_name vmc_tile_$view_corner -cell
   $::env(TILE_VIEWS)/vmc_tile_$view_corner.lib
 if {$view_corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(TILE_VIEWS)/vmc_tile.lef
+  # A placed tile has no tree yet, so its insertion is left unwritten, and
+  # the cluster's tree step stops without it.
+  file delete [file join $::env(TILE_VIEWS) vmc_tile_insertion.txt]
+  if {[string match 4_* [file tail $::env(TILE_ODB)]]} {
+    source $::env(TILE_ROOT)/flow/scripts/tile_insertion.tcl
+  }
 }
 utl::info FLW 942 "Tile views of corner $view_corner written from $::env(TILE_ODB)."

@@ -21,5 +21,6 @@ file mkdir $::env(TILE_VIEWS)
 write_timing_model -library_name vmc_tile_$view_corner -cell_name vmc_tile $::env(TILE_VIEWS)/vmc_tile_$view_corner.lib
 if {$view_corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(TILE_VIEWS)/vmc_tile.lef
+  source $::env(TILE_ROOT)/flow/scripts/tile_insertion.tcl
 }
 utl::info FLW 972 "tile views of the $view_corner corner written"
