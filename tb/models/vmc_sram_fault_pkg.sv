@@ -39,6 +39,8 @@ package vmc_sram_fault_pkg;
     return result;
   endfunction
 
+  // The gate-level flattener names each macro it keeps u_ followed by the
+  // flattened hierarchical name, so a boundary may also sit after that u_.
   function automatic bit path_matches(string full_path, string suffix);
     string path;
     int    start;
@@ -48,7 +50,10 @@ package vmc_sram_fault_pkg;
     start = path.len() - suffix.len();
     if (path.substr(start, path.len() - 1) != suffix)
       return 1'b0;
-    return start == 0 || path[start - 1] == ".";
+    if (start == 0 || path[start - 1] == ".")
+      return 1'b1;
+    return start >= 2 && path.substr(start - 2, start - 1) == "u_" &&
+           (start == 2 || path[start - 3] == ".");
   endfunction
 
 endpackage
