@@ -134,12 +134,13 @@ export CLUSTER_TILE_INSERTION = $(shell cat $(TILE_VIEWS)/vmc_tile_insertion.txt
 # setup endpoints and 278 hold buffers), so it stays on.
 export SKIP_INCREMENTAL_REPAIR = 0
 
-# Repair aims beyond zero by the gap between the flow's estimate and the
-# extracted sign-off, and design repair keeps 20% below the slew and
-# capacitance limits, since 38 pins ended over 0.32 ns once extracted
-# (cluster-route-3).
+# Setup repair aims 10 ps beyond zero for the gap between the flow's
+# estimate and the extracted sign-off. Hold stays at 10 ps, since at 20 ps
+# the tile's scan-input endpoints took more buffers than repair may insert
+# (tile-route-5). Design repair keeps 20% below the slew and capacitance
+# limits, since 38 pins ended over 0.32 ns once extracted (cluster-route-3).
 export SETUP_SLACK_MARGIN     = 10
-export HOLD_SLACK_MARGIN      = 20
+export HOLD_SLACK_MARGIN      = 10
 export TNS_END_PERCENT        = 100
 export SLEW_MARGIN            = 20
 export CAP_MARGIN             = 20

@@ -130,12 +130,12 @@ export GDS_ALLOW_EMPTY        = fakeram7_256x32
 # Repair
 # -----------------------------------------------------------------------------
 
-# The flow's final report read setup +3.7 ps and hold -8.4 ps, where
-# sign-off read -7.5 ps and -10.0 ps (tile-route-4), and hold inside the
-# cluster comes out a few ps worse than in the tile alone, so both repairs
-# aim 20 ps beyond zero.
+# The flow's final report read setup +3.7 ps, where sign-off read -7.5 ps
+# (tile-route-4), so setup repair aims 20 ps beyond zero. Hold stays at
+# 10 ps: at 20 ps, 9,031 scan-input endpoints fell short after the tree and
+# hold repair ran out of buffers at 9,787 (tile-route-5).
 export SETUP_SLACK_MARGIN     = 20
-export HOLD_SLACK_MARGIN      = 20
+export HOLD_SLACK_MARGIN      = 10
 export TNS_END_PERCENT        = 100
 
 # Design repair keeps 20% below the slew and capacitance limits, since the
