@@ -27,14 +27,19 @@ create_clock -name ring_clk -period 5000  [get_ports ring_clk]
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
-
 # The model's clock tree path is always the propagated latency, so the arcs
 # must count it too. With an ideal clock here, the unbuffered clock gates
 # gave 1.5 ns of latency and arcs without it, and the cluster read the tile's
 # outputs 875 ps before the clock edge.
 set_propagated_clock [all_clocks]
+
+# Clock wires at M5's resistance, as the tile's own tree step estimates
+# them. The estimate follows the propagated clocks, since it takes clock
+# nets as signal nets before them: the tile's registers then stood 115 ps
+# behind its clk pin at SS, against 206 ps (tile-route-5 tree).
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
 
 # ============================================================================
 # Views
