@@ -11,6 +11,8 @@
 # to keep one buffer on every port.
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100 -setup_margin 0 -skip_buffer_removal -verbose
+source $::env(CLUSTER_SCRIPTS)/cluster_port_groups.tcl
+join_port_groups
 
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \

@@ -43,6 +43,8 @@ report_worst_slack -min
 # ============================================================================
 
 repair_timing_helper
+source $::env(CLUSTER_SCRIPTS)/cluster_port_groups.tcl
+join_port_groups
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
