@@ -49,6 +49,7 @@ file mkdir $::env(TILE_VIEWS)
 write_timing_model -scene $view_corner -library_name vmc_tile_$view_corner -cell_name vmc_tile \
   $::env(TILE_VIEWS)/vmc_tile_$view_corner.lib
 if {$view_corner eq "slow"} {
+  source $::env(TILE_ROOT)/flow/scripts/tile_supply_pins.tcl
   write_abstract_lef -bloat_occupied_layers $::env(TILE_VIEWS)/vmc_tile.lef
   # A placed tile has no tree yet, so its insertion is left unwritten, and
   # the cluster's tree step stops without it.

@@ -28,7 +28,7 @@ ORFS = cd $(ROOT) && $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile 
          DONT_USE_CELLS='$(DONT_USE)'
 
 .PHONY: all synth floorplan global-place place check image cts grt route final \
-        check-final views routed-image clean orfs-%
+        check-final views routed-image eco-route clean orfs-%
 
 all: place check image final check-final views routed-image
 
@@ -72,6 +72,11 @@ route:
 
 final:
 	$(ORFS) final
+
+# Reroutes the clock port nets of a database routed with the tree's spacing
+# rule on them (tile-route-5); final then runs again from it.
+eco-route:
+	$(ORFS) RUN_SCRIPT=$(ROOT)/flow/tile/tile_route_eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco run
 
 # Floorplan and scan targets again on the final tile, whose chains were
 # reordered after the clock tree

@@ -110,6 +110,7 @@ export TILE_SDC_FILE          = $(SDC_FILE)
 export MIN_ROUTING_LAYER      = M2
 export MAX_ROUTING_LAYER      = M6
 export PRE_GLOBAL_ROUTE_TCL   = $(TILE_FLOW)/tile_fastroute.tcl
+export PRE_DETAIL_ROUTE_TCL   = $(TILE_FLOW)/tile_route_rules.tcl
 export POST_GLOBAL_ROUTE_TCL  = $(TILE_FLOW)/tile_grt_report.tcl
 export POST_FINAL_REPORT_TCL  = $(TILE_FLOW)/tile_final_report.tcl
 

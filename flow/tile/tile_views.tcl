@@ -20,6 +20,7 @@ read_sdc $::env(TILE_ROOT)/constraints/vmc_tile_views.sdc
 file mkdir $::env(TILE_VIEWS)
 write_timing_model -library_name vmc_tile_$view_corner -cell_name vmc_tile $::env(TILE_VIEWS)/vmc_tile_$view_corner.lib
 if {$view_corner eq "slow"} {
+  source $::env(TILE_ROOT)/flow/scripts/tile_supply_pins.tcl
   write_abstract_lef -bloat_occupied_layers $::env(TILE_VIEWS)/vmc_tile.lef
   source $::env(TILE_ROOT)/flow/scripts/tile_insertion.tcl
 }
