@@ -28,7 +28,7 @@ ORFS = cd $(ROOT) && $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile 
          DONT_USE_CELLS='$(DONT_USE)'
 
 .PHONY: all synth floorplan global-place place check image cts grt route final \
-        check-final views routed-image eco-route clean orfs-%
+        check-final views routed-image eco-route eco-repair clean orfs-%
 
 all: place check image final check-final views routed-image
 
@@ -77,6 +77,11 @@ final:
 # rule on them (tile-route-5); final then runs again from it.
 eco-route:
 	$(ORFS) RUN_SCRIPT=$(ROOT)/flow/tile/tile_route_eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco run
+
+# Repairs the scan enable of the cloned clock gates and hold on a database
+# routed before the tree step repaired them (tile-route-5).
+eco-repair:
+	$(ORFS) RUN_SCRIPT=$(ROOT)/flow/tile/tile_eco_repair.tcl RUN_LOG_NAME_STEM=5_2_route_eco_repair run
 
 # Floorplan and scan targets again on the final tile, whose chains were
 # reordered after the clock tree

@@ -260,6 +260,14 @@ foreach corner {slow fast} {
 # -----------------------------------------------------------------------------
 
 estimate_parasitics -placement
+
+# The clones share their gate's scan_en net, which the repair after
+# placement had buffered for one gate, so their SE pins switched in about
+# 1 ns (tile-route-5). scan_en is freed for one more design repair.
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+set_case_analysis 0 [get_ports scan_en]
+
 repair_timing_helper
 detailed_placement
 check_placement -verbose
