@@ -151,6 +151,7 @@ export CAP_MARGIN             = 20
 
 export MIN_ROUTING_LAYER      = M2
 export MAX_ROUTING_LAYER      = M7
+export PRE_GLOBAL_ROUTE_TCL   = $(CLUSTER_SCRIPTS)/cluster_pre_grt.tcl
 
 # Detailed routing ends after pass 10 at the latest, so that a first full
 # pass ends within the session that starts it. The first pass alone took
