@@ -69,18 +69,19 @@ if arguments.wires:
         if net.getSigType() in ("POWER", "GROUND") or net.getWire() is None:
             continue
         clock = net.getSigType() == "CLOCK"
-        shapes = odb.dbWireShapeItr()
-        shapes.begin(net.getWire())
-        while True:
-            shape = odb.dbShape()
-            if not shapes.next(shape):
-                break
-            if shape.isVia():
-                continue
-            layer = shape.getTechLayer().getName()
-            kind = "clock" if clock else ("high" if layer in ("M5", "M6", "M7") else "low")
-            top.shapes(layers[kind]).insert(
-                kdb.Box(shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()))
+        paths = odb.dbWirePathItr()
+        paths.begin(net.getWire())
+        path = odb.dbWirePath()
+        while paths.getNextPath(path):
+            path_shape = odb.dbWirePathShape()
+            while paths.getNextShape(path_shape):
+                shape = path_shape.shape
+                if shape.isVia():
+                    continue
+                layer = shape.getTechLayer().getName()
+                kind = "clock" if clock else ("high" if layer in ("M5", "M6", "M7") else "low")
+                top.shapes(layers[kind]).insert(
+                    kdb.Box(shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()))
 
 for bterm in block.getBTerms():
     if bterm.getSigType() in ("POWER", "GROUND"):
