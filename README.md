@@ -48,12 +48,12 @@ Each figure names the run that produced it; runs are listed in
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Tile setup at SS with 5% OCV | 904.2 ps, WNS >= 0 | -7.5 ps on 14 `lane_rsp_data` outputs, extracted (sign-off) | tile-route-4 |
-| Tile hold at FF | >= 0 | -10.0 ps on 24 `ing_data` inputs, extracted (sign-off) | tile-route-4 |
+| Tile setup at SS with 5% OCV | 904.2 ps, WNS >= 0 | -0.9 ps on 2 `lane_rsp_data` outputs, extracted (sign-off) | tile-route-5 |
+| Tile hold at FF | >= 0 | -1.3 ps on `ing_data[119]`, extracted (sign-off) | tile-route-5 |
 | Cluster setup at SS | WNS >= 0 | -112.3 ps on 2,182 `lane_rsp_data` outputs, extracted, with the routed tile's views (the tree was balanced to the provisional views' insertion); +0.2 ps at global routing | cluster-route-3, cluster-cts-3 |
 | Cluster hold at FF | >= 0 | -77.3 ps on 4,307 endpoints (lane inputs into the tiles), extracted | cluster-route-3 |
 | Flat timing across both levels | met in all modes | tile-spine setup passes in every mode; spine-to-tile hold -56.5 ps at FF; worst path -90.5 ps setup at SS | `make flat-timing` on tile-route-4 and cluster-route-3 |
-| Tile insertion delay | at most 200 ps | 288.6 ps at SS, 199.9 ps at FF; 275.1 ps at SS with cloned clock gates at global routing | tile-route-3, tile-cts-2 |
+| Tile insertion delay | at most 200 ps | 242.6 ps at SS, 170.1 ps at FF (sign-off's mean register arrival) | tile-route-5 |
 | Port registers at the cluster | within 45 ps of the mean | 542 of 13,382 outside at SS and at FF, worst 122.8 ps early | `make port-arrivals` on tile-route-4 and cluster-route-3 |
 | Read latency | at most 7 cycles | 6 at the tile and at the cluster pins | benches, workload |
 | Write readable after | at most 5 cycles | 1 | benches, workload |
@@ -65,7 +65,7 @@ Each figure names the run that produced it; runs are listed in
 | Mutants caught | 85% of 30, 70% of 20 in control | tile 96.7% (one survivor, unreachable at the minimum reset length) and 100%, cluster 100% and 100% | `make function`, RTL of a058eca, benches of 9000073 |
 | Line and branch coverage | 90% of each | tile 100% and 100%, cluster 100% and 99.4% (the tile counters' saturation is reached only in the tile bench) | `make function`, RTL of a058eca, benches of 9000073 |
 | Four-state run from X | no control output unknown after reset | passes at both levels (RTL) | `make four-state` |
-| Scan shift through every chain | every chain reads back | the routed tile's 32 chains pass; the cluster's 280 chains pass after its tree | `make scan-shift-tile` on tile-route-4, cluster-cts-3 |
+| Scan shift through every chain | every chain reads back | the routed tile's 32 chains pass; the cluster's 280 chains pass after its tree | `make scan-shift-tile` on tile-route-5, cluster-cts-3 |
 | Tile utilization | 56% | 58.5% routed | `make targets` on tile-route-4 |
 | Outline | about 2:1 | 1.84:1, die 767.2 x 416.1 um, tile 179.28 x 181.98 um | `make targets` on cluster-route-3 |
 | Plain channels between tiles | at most 10 um | 9.936 um | `make targets` on cluster-route-3 |
