@@ -72,7 +72,7 @@ cluster-early: cluster-synth
 include sim/Makefile.inc
 include checks/Makefile.inc
 
-own-checks: four-state scan-shift targets flat-timing port-arrivals
+own-checks: four-state scan-shift targets flat-timing port-arrivals wells
 
 # Each own check failing on its bad input
 own-checks-cases: four-state-bad scan-shift-bad checks-cases

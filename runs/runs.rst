@@ -39,6 +39,7 @@ cluster-cts-3    a058eca    global route  +0.2      0         +10.0     0       
 tile-route-4     f28c9a7    sign-off      -7.5      -56.5     -10.0     0         1,988     18,619
 cluster-route-3  a058eca    GDS           --        --        --        0         0         268,229
 tile-route-5     a058eca    sign-off      -0.9      -1.3      -1.3      0         1         18,598
+cluster-route-5  a058eca    sign-off      -0.3      -0.3      -2.4      0         0         268,598
 ===============  =========  ============  ========  ========  ========  ========  ========  ============
 
 The area column gives the placed design area (cells, taps and SRAMs) where

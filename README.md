@@ -10,29 +10,27 @@ ingress and egress, the register ring and the MBIST controller.
 
 ![Tile after detailed routing](runs/vmc_tile_routed.png)
 
-The picture shows the tile of tile-route-4 after detailed routing, as the
+The picture shows the tile of tile-route-5 after detailed routing, as the
 flow's final report draws it (ORFS `final_routing` image, reduced to 64
 colours). The 32 SRAMs stand in two rows of eight pairs, the lane-side logic
-fills the north band and the stream and ring logic sits along the south
-edge. The white marks at the north edge are the router's 1,988 remaining
-markers, all under the lane pins that the pin placer packed two tracks
-apart.
+fills the north band under the lane pins, which stand at least three tracks
+apart, and the stream and ring logic sits along the south edge.
 
 ## Status
 
 The design is not signed off. The RTL, both testbenches, the reference
 model and the constraints of all three modes are complete at full size
-(8 tiles, 256 SRAMs). The tile has been taken to GDS and through a whole
-sign-off run (tile-route-4), which passes 9 checks and leaves 9 open: its
-detailed routing was ended after pass 7 with 1,988 markers under the packed
-lane pins, and the DRC, LVS and timing misses follow from there or are
-small. The cluster, with its own clock trunk (cluster-cts-3), has been
-routed with no violation after 8 passes and streamed with the tile's GDS
-(cluster-route-3). Its whole sign-off run had passed 18 checks when it was
-last recorded, with slack (lane outputs -112.3 ps, since its tree was
-balanced to the provisional tile views), electrical, IR drop (20.1%) and
-the gate-level MBIST fault runs open, and DRC, LVS and clocks not yet
-judged. Each open item stands in `signoff/pending` with its figure.
+(8 tiles, 256 SRAMs), and both levels have been taken to GDS and through a
+whole sign-off run. The tile (tile-route-5) passes 25 checks, among them
+routing, DRC and LVS, and leaves three open: slack (about 1 ps), clock slew
+and port skew, and IR drop (1.17% against its 1.0% share). The cluster
+(cluster-route-5), balanced to the routed tile's insertion and with a new
+power grid, passes IR drop (0.75%), clocks and gate-level MBIST, and leaves
+slack (2.4 ps of hold), electrical (6 pins), one DRC marker, and levels
+(the tile's open run) open. Its LVS item reads the tiles' wells without
+their taps; it stands as a `tool:` row, and `make wells` checks each
+level's wells against its own taps in its place. Each open item stands in
+`signoff/pending` with its figure.
 
 The RTL is frozen at commit a058eca. Since then, an RTL change needs a
 reason from a report, a review or a failing test. The last changes before
@@ -50,31 +48,31 @@ Each figure names the run that produced it; runs are listed in
 |---|---|---|---|
 | Tile setup at SS with 5% OCV | 904.2 ps, WNS >= 0 | -0.9 ps on 2 `lane_rsp_data` outputs, extracted (sign-off) | tile-route-5 |
 | Tile hold at FF | >= 0 | -1.3 ps on `ing_data[119]`, extracted (sign-off) | tile-route-5 |
-| Cluster setup at SS | WNS >= 0 | -112.3 ps on 2,182 `lane_rsp_data` outputs, extracted, with the routed tile's views (the tree was balanced to the provisional views' insertion); +0.2 ps at global routing | cluster-route-3, cluster-cts-3 |
-| Cluster hold at FF | >= 0 | -77.3 ps on 4,307 endpoints (lane inputs into the tiles), extracted | cluster-route-3 |
-| Flat timing across both levels | met in all modes | tile-spine setup passes in every mode; spine-to-tile hold -56.5 ps at FF; worst path -90.5 ps setup at SS | `make flat-timing` on tile-route-4 and cluster-route-3 |
+| Cluster setup at SS | WNS >= 0 | -0.3 ps on `ing_tdata[118]`, extracted, with the routed tile's views | cluster-route-5 |
+| Cluster hold at FF | >= 0 | -2.4 ps on 9 endpoints, extracted | cluster-route-5 |
+| Flat timing across both levels | met in all modes | setup passes in every mode; hold -3.8 ps tile to spine at SS, -2.4 ps at FF | `make flat-timing` on tile-route-5 and cluster-route-5 |
 | Tile insertion delay | at most 200 ps | 242.6 ps at SS, 170.1 ps at FF (sign-off's mean register arrival) | tile-route-5 |
-| Port registers at the cluster | within 45 ps of the mean | 542 of 13,382 outside at SS and at FF, worst 122.8 ps early | `make port-arrivals` on tile-route-4 and cluster-route-3 |
+| Port registers at the cluster | within 45 ps of the mean | 9 of 13,510 outside at SS, worst 48.8 ps early; none at FF | `make port-arrivals` on tile-route-5 and cluster-route-5 |
 | Read latency | at most 7 cycles | 6 at the tile and at the cluster pins | benches, workload |
 | Write readable after | at most 5 cycles | 1 | benches, workload |
 | 4096-point radix-4 FFT | at most 1,614 cycles | 1,584 (cluster), 1,590 (tile) | benches, workload |
 | Lane stalls during the FFT | 0 | 0 | benches, workload |
 | MBIST cycles | under 10,000 | 5,151 | cluster bench, mbist |
 | SRAMs tested by MBIST from the top | 256 | 256, none failing | cluster bench, mbist |
-| Stuck bit located by MBIST | exactly that SRAM | passes on both levels' RTL; the tile's seed 9 fails on its netlists (gatesim) | benches, mbist_fault, tile-route-4 |
+| Stuck bit located by MBIST | exactly that SRAM | passes on both levels' RTL and netlists (gatesim) | benches, mbist_fault, tile-route-5, cluster-route-5 |
 | Mutants caught | 85% of 30, 70% of 20 in control | tile 96.7% (one survivor, unreachable at the minimum reset length) and 100%, cluster 100% and 100% | `make function`, RTL of a058eca, benches of 9000073 |
 | Line and branch coverage | 90% of each | tile 100% and 100%, cluster 100% and 99.4% (the tile counters' saturation is reached only in the tile bench) | `make function`, RTL of a058eca, benches of 9000073 |
 | Four-state run from X | no control output unknown after reset | passes at both levels (RTL) | `make four-state` |
-| Scan shift through every chain | every chain reads back | the routed tile's 32 chains pass; the cluster's 280 chains pass after its tree | `make scan-shift-tile` on tile-route-5, cluster-cts-3 |
-| Tile utilization | 56% | 58.5% routed | `make targets` on tile-route-4 |
-| Outline | about 2:1 | 1.84:1, die 767.2 x 416.1 um, tile 179.28 x 181.98 um | `make targets` on cluster-route-3 |
-| Plain channels between tiles | at most 10 um | 9.936 um | `make targets` on cluster-route-3 |
-| SLVT share | at most 35% of cells | 9.0% (tile), 10.5% (spine), 9.1% (all) | `make targets` on both final databases |
+| Scan shift through every chain | every chain reads back | the routed tile's 32 chains and the routed cluster's 280 chains pass | `make scan-shift` on tile-route-5 and cluster-route-5 |
+| Tile utilization | 56% | 58.4% routed | `make targets` on tile-route-5 |
+| Outline | about 2:1 | 1.84:1, die 767.2 x 416.1 um, tile 179.28 x 181.98 um | `make targets` on cluster-route-5 |
+| Plain channels between tiles | at most 10 um | 9.936 um | `make targets` on cluster-route-5 |
+| SLVT share | at most 35% of cells | 8.9% (tile), 9.8% (spine), 9.0% (all) | `make targets` on tile-route-5 and cluster-route-5 |
 | Scan chains | at most 400 flops | 280 chains of 98 to 324 flops (tile chains 98 to 324, spine chains 148 to 290) | cluster-place-3, checks-place-3 |
-| Hold buffers | under 10% of cell area | 5.41% (tile), 2.67% (spine), 5.12% (all) | `make targets` on both final databases |
-| Static IR drop | 1.0% tile, 2.0% cluster | tile VSS 1.018%; cluster VDD 20.1% and VSS 18.3% at the tiles | tile-route-4, cluster-route-3 |
-| Size | about 204,000 placed cells | about 413,000 without taps (8 x 47,179 in the routed tile, 35,283 in the spine placed) | tile-route-4, cluster-place-2 |
-| Sign-off | SIGNOFF PASS on both levels | tile: 9 checks pass and 9 stay open (routing, drc, lvs, slack, clocks, electrical, ir, gatesim, structure); cluster: see its record | tile-route-4 |
+| Hold buffers | under 10% of cell area | 4.64% (tile), 7.53% (spine), 4.96% (all) | `make targets` on tile-route-5 and cluster-route-5 |
+| Static IR drop | 1.0% tile, 2.0% cluster | tile VDD 1.065%, VSS 1.170%; cluster VDD 0.75%, VSS 0.54%; 1.92% in all | tile-route-5, cluster-route-5 |
+| Size | about 204,000 placed cells | 416,669 placed cells with the tiles' (8 x 46,553 in the tile, 44,245 in the spine), 315,879 logic cells without taps, fill and buffers of the flow | tile-route-5, cluster-route-5 (sign-off figures) |
+| Sign-off | SIGNOFF PASS on both levels | tile OPEN: 25 pass, open ir, slack, clocks; cluster: 25 pass, open drc, lvs (tool), slack, electrical, levels | tile-route-5, cluster-route-5 |
 
 ## Building
 
@@ -94,7 +92,7 @@ numpy. `build/` holds every output and is never committed.
 | `make cluster-place` | the tile views and the cluster flow through placement |
 | `make tile-final`, `make cluster-final` | each level's flow to GDS (the cluster after the tile) |
 | `make four-state`, `make scan-shift` | the four-state run of both levels' RTL, and the scan shift through every chain of both netlists |
-| `make targets`, `make flat-timing`, `make port-arrivals` | the targets that `signoff` does not measure, and timing of both levels flat |
+| `make targets`, `make flat-timing`, `make port-arrivals`, `make wells` | the targets that `signoff` does not measure, timing of both levels flat, and each level's n-wells against its own taps |
 | `make own-checks-cases` | each own check run on its bad input, which it must fail |
 | `make signoff` | every level from a clean checkout to GDS, `signoff run` on each, and the own checks; takes hours |
 | `make ci` | what CI runs: model, function, tile-early and cluster-early, the function runs beside the tile flow |
