@@ -262,6 +262,7 @@ utl::info FLW 966 "$reordered chains reordered by clock leaf, leaf changes $cros
 # -----------------------------------------------------------------------------
 
 source $::env(TILE_FLOW)/tile_clock_trim.tcl
+source $::env(TILE_FLOW)/tile_clock_straps.tcl
 
 # The flow carries the SDC as written before the tree, with port delays on
 # the ideal clock. Read again with the tree built, each budget counts from
