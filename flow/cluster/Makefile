@@ -109,7 +109,7 @@ eco: route
 	    $(WORK)/results/5_2_route.odb $(WORK)/results/5_2_route_v1.txt && \
 	  $(ORFS) ECO_STEP=extract \
 	    RUN_SCRIPT=$(ROOT)/flow/scripts/eco_timing.tcl RUN_LOG_NAME_STEM=5_2_route_eco_extract run && \
-	  $(ORFS) ECO_STEP=repair ECO_SDC_FILE=$(ROOT)/constraints/vmc_cluster_flow.sdc ECO_TILE_HOLD_EXTRA=6 ECO_V1_CUTS=$(WORK)/results/5_2_route_v1.txt \
+	  $(ORFS) ECO_STEP=repair ECO_SDC_FILE=$(ROOT)/constraints/vmc_cluster_flow.sdc ECO_TILE_HOLD_EXTRA=6 ECO_REROUTE_ALL=1 ECO_V1_CUTS=$(WORK)/results/5_2_route_v1.txt \
 	    RUN_SCRIPT=$(ROOT)/flow/scripts/eco_timing.tcl RUN_LOG_NAME_STEM=5_2_route_eco_timing run && \
 	  cd $(ROOT) && openroad -exit -no_init -python flow/scripts/v1_corner_scan.py \
 	    $(WORK)/results/5_2_route.odb $(WORK)/results/5_2_route_eco_v1.txt && \
