@@ -6,6 +6,8 @@
 SHELL   := /bin/bash
 PYTHON  ?= python3
 JOBS    ?= 4
+# The cluster's sign-off runs alone but for the views, so it may take more
+CLUSTER_JOBS ?= $(JOBS)
 SIGNOFF ?= signoff
 
 TILE_RESULTS    := build/flow/tile/results
@@ -13,7 +15,8 @@ CLUSTER_RESULTS := build/flow/cluster/results
 
 .PHONY: all ci function function-tile function-cluster \
         tile-place tile-check tile-early cluster-synth cluster-place cluster-early \
-        tile-final cluster-final signoff signoff-tile signoff-cluster own-checks own-checks-cases
+        tile-final cluster-final signoff signoff-tile signoff-cluster signoff-tile-run signoff-cluster-run cluster-final-run \
+        own-checks own-checks-cases
 
 all: model function tile-place cluster-place
 
@@ -73,7 +76,7 @@ include sim/Makefile.inc
 include checks/Makefile.inc
 include views/Makefile.inc
 
-own-checks: four-state scan-shift targets flat-timing port-arrivals wells
+own-checks: four-state scan-shift targets flat-timing port-arrivals tile-budgets wells
 
 # Each own check failing on its bad input
 own-checks-cases: four-state-bad scan-shift-bad checks-cases
@@ -86,21 +89,47 @@ tile-final:
 	$(MAKE) -C flow/tile all
 
 cluster-final: tile-final
+	$(MAKE) --no-print-directory cluster-final-run
+
+cluster-final-run:
 	$(MAKE) -C flow/cluster views all
 
 signoff-tile: tile-final
-	$(SIGNOFF) run signoff/vmc_tile.toml -j $(JOBS)
+	$(MAKE) --no-print-directory signoff-tile-run
 
 signoff-cluster: cluster-final signoff-tile
-	$(SIGNOFF) run signoff/vmc_cluster.toml -j $(JOBS) -D tile_views=build/flow/tile/views
+	$(MAKE) --no-print-directory signoff-cluster-run
 
-# Every step runs even where an earlier one fails, and the target fails if
-# any did, so that one run lists every miss.
+# The sign-off runs alone, on whatever final databases stand
+signoff-tile-run:
+	$(SIGNOFF) run signoff/vmc_tile.toml -j $(JOBS)
+
+signoff-cluster-run:
+	$(SIGNOFF) run signoff/vmc_cluster.toml -j $(CLUSTER_JOBS) -D tile_views=build/flow/tile/views
+
+# Every level from a clean checkout to its sign-off, the own checks and the
+# views. The steps run in four phases, with independent steps side by side
+# in each; every phase runs even where an earlier one failed, and the target
+# fails if any step did, so that one run lists every miss. NUM_CORES sets
+# the flows' threads, JOBS the sign-off's and CLUSTER_JOBS the cluster's
+# sign-off's; for example NUM_CORES=8 JOBS=4 CLUSTER_JOBS=12 on 16 cores.
+SIGNOFF_PHASE_1 := model function tile-final
+SIGNOFF_PHASE_2 := signoff-tile-run cluster-final-run
+SIGNOFF_PHASE_3 := signoff-cluster-run views views-cases
+SIGNOFF_PHASE_4 := own-checks own-checks-cases
+
 signoff:
 	@status=0; \
-	for step in model function signoff-tile signoff-cluster own-checks own-checks-cases views views-cases; do \
-	  $(MAKE) --no-print-directory $$step || { echo "make signoff: $$step failed"; status=1; }; \
+	for phase in 1 2 3 4; do \
+	  case $$phase in \
+	    1) steps="$(SIGNOFF_PHASE_1)";; 2) steps="$(SIGNOFF_PHASE_2)";; \
+	    3) steps="$(SIGNOFF_PHASE_3)";; 4) steps="$(SIGNOFF_PHASE_4)";; \
+	  esac; \
+	  echo "make signoff: phase $$phase: $$steps ($$(date -u +%H:%M))"; \
+	  $(MAKE) --no-print-directory -k -j 3 --output-sync=target $$steps || \
+	    { echo "make signoff: phase $$phase failed: $$steps"; status=1; }; \
 	done; \
+	echo "make signoff: ended $$(date -u +%H:%M), status $$status"; \
 	exit $$status
 
 # ============================================================================
