@@ -134,11 +134,29 @@ stopped::
 The third pass had run 5 minutes without a stop when the session ended,
 so the stage, the final step and everything after it did not finish.
 
+Started again with the same database in the next session, the stage
+stopped in its third pass once more, after about 60 minutes of routing,
+on another pin that no change had touched::
+
+  [ERROR DRT-1231] Pin egress.gen_tile\[2\].buffer.gen_entry\[0\].stored\[62\]$_DFF_P_/SE does not have access point
+
+The router of an ECO computes the access points of the cells on the nets
+that it routes only, and a later pass that rips up a wire beside a cell
+whose access was never computed stops on it; the neighbours' nets widen
+the set but do not close it. The stage now routes every signal net again
+on its global route where ``ECO_REROUTE_ALL`` is set, as the cluster's
+Makefile does (FLW-0949), so that the router computes the access of every
+pin first; it costs about one detailed route of the whole cluster. Its
+first start had just begun routing (3,386 cells added, 61,468 nets to
+route again) when the machine was replaced, and the run's databases were
+lost with it. The release run (runs/release-1.0.rst) takes the cluster
+from a clean checkout with this stage.
+
 4. Sign-off
 ===========
 
 Sign-off was not run on this cluster: the ECO stage, the final step and
-the GDS with the tile of tile-route-6 did not come about in the session.
+the GDS with the tile of tile-route-6 did not come about.
 The figures of the last whole run stay those of cluster-route-5 in
 signoff/pending. The DRC marker of that run (V1.S.2 at (479.25, 18.46) um)
 was traced to the tile: the router's via on the clock leaf net
