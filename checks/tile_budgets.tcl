@@ -80,6 +80,11 @@ $reader eval {
   proc all_outputs {} { return [list [list port * output]] }
   proc get_clocks {name} { return [list clock $name] }
   proc get_lib_cells {args} { return {} }
+  # The mbist SDC puts case analysis on registers inside the tile, found by
+  # get_cells and get_pins; cells bear no budget, so those finds are empty
+  # here and the flat session's own SDC sets the case.
+  proc get_cells {args} { return {} }
+  proc get_pins {args} { return {} }
   proc at_mean_arrival {clock} { return [list -clock $clock] }
   proc create_clock {args} { dict set ::periods [option $args -name] [option $args -period] }
   proc set_clock_uncertainty {args} {
