@@ -21,8 +21,8 @@ cluster's buffers on the lane ports sit in a strip of rows along the north
 and south edges, so each core must stand against the lane edge of its tile.
 
 The main figures are given in the following table. A figure marked with a
-run was measured in that run and is replaced by the next one, and "both
-runs" stands for tile-route-5 with cluster-route-5.
+run was measured in that run; release-1.0 is the run of ``make signoff``
+from a clean checkout that the project's run records describe.
 
 ==============================  ===============================================  ===============
 Item                            Value                                            Run
@@ -32,33 +32,33 @@ Ring clock ``ring_clk``         200 MHz, asynchronous to ``clk``                
 Tiles                           8, each with 32 ``fakeram7_256x32`` (256 SRAMs)  --
 Read latency at the lane pins   6 cycles                                         --
 Outline goal                    at most 331,000 um2 (782 x 424 um)               --
-Die                             767.232 x 416.070 um, 319,222 um2                cluster-route-5
-Tile                            179.28 x 181.71 um, 32,577 um2                   tile-route-6
-Tile pitch, channels            189.216 um, 9.936 um                             cluster-route-5
-Spine, lane strips              39.69 um, 6.21 um                                cluster-route-5
-Signal pins                     9,562                                            cluster-route-5
-Placed cells                    416,669 with the tiles, 44,245 in the spine      cluster-route-5
-MBIST run                       5,151 cycles, 256 SRAMs, none failing            cluster-route-5
+Die                             767.232 x 415.530 um, 318,808 um2                release-1.0
+Tile                            179.28 x 181.71 um, 32,577 um2                   release-1.0
+Tile pitch, channels            189.216 um, 9.936 um                             release-1.0
+Spine, lane strips              39.69 um, 6.21 um                                release-1.0
+Signal pins                     9,562                                            release-1.0
+Placed cells                    414,953 with the tiles, 44,481 in the spine      release-1.0
+MBIST run                       5,151 cycles, 256 SRAMs, none failing            release-1.0
 ==============================  ===============================================  ===============
 
-The tiles stand at the places given in the following table (cluster-route-5),
+The tiles stand at the places given in the following table (release-1.0),
 in the cluster's coordinates with the origin at the die's south-west corner.
 The ring hop is the station's hop count in a ring frame (section 8).
 
 ======  ===========  =====================  ====================  ========
 Tile    Row          x (um)                 y (um)                Ring hop
 ======  ===========  =====================  ====================  ========
-0       north, R0    10.368 to 189.648      227.880 to 409.860    1
-1       north, R0    199.584 to 378.864     227.880 to 409.860    2
-2       north, R0    388.800 to 568.080     227.880 to 409.860    3
-3       north, R0    578.016 to 757.296     227.880 to 409.860    4
-4       south, MX    10.368 to 189.648      6.210 to 188.190      8
-5       south, MX    199.584 to 378.864     6.210 to 188.190      7
-6       south, MX    388.800 to 568.080     6.210 to 188.190      6
-7       south, MX    578.016 to 757.296     6.210 to 188.190      5
+0       north, R0    10.368 to 189.648      227.610 to 409.320    1
+1       north, R0    199.584 to 378.864     227.610 to 409.320    2
+2       north, R0    388.800 to 568.080     227.610 to 409.320    3
+3       north, R0    578.016 to 757.296     227.610 to 409.320    4
+4       south, MX    10.368 to 189.648      6.210 to 187.920      8
+5       south, MX    199.584 to 378.864     6.210 to 187.920      7
+6       south, MX    388.800 to 568.080     6.210 to 187.920      6
+7       south, MX    578.016 to 757.296     6.210 to 187.920      5
 ======  ===========  =====================  ====================  ========
 
-The design is not signed off yet. Section 11 lists what is open.
+The design is not signed off. Section 11 lists what is open.
 
 2. Pins
 =======
@@ -67,30 +67,31 @@ Every signal pin lies on the die edge and is 0.192 um deep. Each lane pin
 stands straight outside the tile pin that it feeds, on M5 at the tile pin's
 own x, so the lane map of a tile repeats at the tile pitch. The west and
 east pins are stacked on M4 around the middle of the spine. The following
-table gives the pin map of cluster-route-5, counted in its final database.
+table gives the pin map of release-1.0, counted at the pin centres in its
+final database.
 
 =====  ====================================================  =====  ========  ====================  =====
 Edge   Port groups                                           Layer  Pitch     Span (um)             Count
 =====  ====================================================  =====  ========  ====================  =====
-North  ``lane_*`` of tiles 0 to 3, 1,079 a tile              M5     0.144 um  x 11.100 to 747.228   4,316
+North  ``lane_*`` of tiles 0 to 3, 1,079 a tile              M5     0.144 um  x 11.100 to 733.980   4,316
 North  ``clk``, channel between tiles 1 and 2                M5     --        x 383.820             1
-South  ``lane_*`` of tiles 4 to 7, 1,079 a tile              M5     0.144 um  x 11.100 to 747.228   4,316
-West   ``scan_in``, ``scan_out`` 24 to 151 (tiles 0 to 3)    M4     0.096 um  y 221.628 to 246.108  256
-West   ``ring_out_*``                                        M4     0.096 um  y 217.020 to 221.532  48
-West   ``ring_in_*``                                         M4     0.096 um  y 212.412 to 216.924  48
-West   ``ring_clk``, ``ring_rst_n``, ``rst_n``,              M4     0.096 um  y 211.932 to 212.316  5
+South  ``lane_*`` of tiles 4 to 7, 1,079 a tile              M5     0.144 um  x 11.100 to 733.980   4,316
+West   ``scan_in``, ``scan_out`` 24 to 151 (tiles 0 to 3)    M4     0.096 um  y 221.388 to 245.868  256
+West   ``ring_out_*``                                        M4     0.096 um  y 216.780 to 221.292  48
+West   ``ring_in_*``                                         M4     0.096 um  y 212.172 to 216.684  48
+West   ``ring_clk``, ``ring_rst_n``, ``rst_n``,              M4     0.096 um  y 211.692 to 212.076  5
        ``scan_en``, ``test_mode``
-West   ``scan_in``, ``scan_out`` 0 to 23 (spine)             M4     0.096 um  y 207.324 to 211.836  48
-West   ``ing_*``                                             M4     0.096 um  y 194.460 to 207.228  134
-West   ``scan_in``, ``scan_out`` 152 to 279 (tiles 4 to 7)   M4     0.096 um  y 169.884 to 194.364  256
-East   ``egr_*``                                             M4     0.096 um  y 201.660 to 214.428  134
+West   ``scan_in``, ``scan_out`` 0 to 23 (spine)             M4     0.096 um  y 207.084 to 211.596  48
+West   ``ing_*``                                             M4     0.096 um  y 194.220 to 206.988  134
+West   ``scan_in``, ``scan_out`` 152 to 279 (tiles 4 to 7)   M4     0.096 um  y 169.644 to 194.124  256
+East   ``egr_*``                                             M4     0.096 um  y 201.420 to 214.188  134
 Top    ``VDD``, ``VSS`` straps (section 3)                   M9     6.0 um    x 0.54 to 764.54      255
 =====  ====================================================  =====  ========  ====================  =====
 
 A pitch is the least distance between neighbours (three M5 tracks, or two
 M4 tracks). The tile has its 1,079 lane pins on its north edge, its other
 472 pins on the south edge, all on M5, and 34 M6 straps of each rail as
-supply pins (tile-route-5).
+supply pins (release-1.0).
 
 3. Power
 ========
@@ -128,12 +129,12 @@ sign-off measured.
 =================================  ==========  ==============================  ===============
 Item                               Limit       Measured                        Run
 =================================  ==========  ==============================  ===============
-Drop in the tile grid              1.0%        VDD 1.023%, VSS 1.225%          tile-route-6
-Drop in the cluster grid           2.0%        VDD 0.75%, VSS 0.54%            cluster-route-5
-Drop of both levels, worst rails   3%          1.92%                           both runs
-Tile power                         --          194.6 mW, of which 163.5 mW     tile-route-6
+Drop in the tile grid              1.0%        VDD 0.752%, VSS 1.211%          release-1.0
+Drop in the cluster grid           2.0%        VDD 0.674%, VSS 0.838%          release-1.0
+Drop of both levels, worst rails   3%          2.05%                           release-1.0
+Tile power                         --          194.5 mW, of which 163.5 mW     release-1.0
                                                the SRAMs' Liberty
-Cluster power                      --          1,539.5 mW                      cluster-route-5
+Cluster power                      --          1,566.5 mW                      release-1.0
 =================================  ==========  ==============================  ===============
 
 4. Clocks
@@ -157,10 +158,10 @@ table, as sign-off's clocks check reads it with extracted parasitics.
 ============  ===================  ========  ========  ========  ===============
 Clock         Level                SS        TT        FF        Run
 ============  ===================  ========  ========  ========  ===============
-``clk``       cluster              521.6 ps  424.1 ps  373.1 ps  cluster-route-5
-``ring_clk``  cluster              345.5 ps  266.6 ps  227.8 ps  cluster-route-5
-``clk``       tile                 281.9 ps  225.3 ps  199.3 ps  tile-route-6
-``ring_clk``  tile                 62.1 ps   48.0 ps   41.0 ps   tile-route-6
+``clk``       cluster              524.0 ps  422.6 ps  369.2 ps  release-1.0
+``ring_clk``  cluster              324.5 ps  248.1 ps  210.6 ps  release-1.0
+``clk``       tile                 263.3 ps  209.9 ps  185.0 ps  release-1.0
+``ring_clk``  tile                 62.4 ps   48.3 ps   41.3 ps   release-1.0
 ============  ===================  ========  ========  ========  ===============
 
 In scan shift the chip's clock controller drives the 200 MHz shift clock
@@ -222,6 +223,13 @@ Tile ports                     Clock     Input    Output   Driver             Lo
 ``scan_in``, ``scan_out``      both      300 ps   300 ps   BUFx4_ASAP7_75t_R  3 fF  spine hop, and 2.25 ns in shift
 =============================  ========  =======  =======  =================  ====  ===================================
 
+Each budget counts from the mean clock arrival at the tile's own
+registers. ``make tile-budgets`` reads, from the flat timing of both final
+netlists with their extracted parasitics, the arrival and required time at
+every tile pin of the eight copies in func and mbist at SS and FF, and
+fails where the cluster uses more than the tile's budget gives (method in
+the project's check notes). Section 11 gives its result.
+
 6. Resets
 =========
 
@@ -277,9 +285,9 @@ following table.
 =================================  ==========  ========================  ======================
 Item                               Limit       Measured                  Run
 =================================  ==========  ========================  ======================
-Flops a chain, all 280 chains      400         98 to 324                 cluster-route-5
+Flops a chain, all 280 chains      400         98 to 324                 release-1.0
 Flops a chain, spine               400         148 to 290                cluster-place-3
-Shift through every chain          reads back  280 chains, 972 cycles    cluster-route-5
+Shift through every chain          reads back  280 chains, 972 cycles    release-1.0
 =================================  ==========  ========================  ======================
 
 8. MBIST
@@ -316,8 +324,9 @@ are unchanged. An ``rst_n`` during a run abandons it, and ``BIST_STATUS``
 then reads idle, not done. The failing SRAM of a tile t is the instance
 ``gen_tile[t].u_tile.gen_bank[b].u_bank.u_sram_a.u_macro`` for buffer A,
 and ``u_sram_b`` for buffer B. The measured run is given in section 1, and
-the gate-level run of cluster-route-5 located a stuck bit in exactly the
-SRAM that held it.
+the gate-level runs of release-1.0 (sign-off's gatesim, on the synthesized
+and the final netlist) located a stuck bit in exactly the SRAM that held
+it.
 
 9. Keep-outs and halos
 ======================
@@ -326,7 +335,7 @@ No chip wire may cross the cluster. M1 to M7 carry its signals, and M8
 and M9 are filled with its straps, so the bump pads above M9 are the only
 chip shapes over it. Outside its outline the cluster needs room only for
 the chip's wires to its pins (section 2). The keep-outs inside the outline
-are given in the following table, in the coordinates of cluster-route-5.
+are given in the following table, in the coordinates of release-1.0.
 
 ===========================  ===============================================  ======================================
 Keep-out                     Extent                                           Use
@@ -370,43 +379,45 @@ the three SPEF files of a level carry the same extraction.
 11. Open items
 ==============
 
-The design is not signed off yet. Neither level's whole sign-off run has
-passed, and the open items are given in the following table with the run
-that measured each. Timing figures are sign-off's, with extracted
-parasitics, except the cluster latency of the flow's report. The project's
-own wells check finds every well at a tap of its own level, so the LVS item
-stands as a tool row.
+The design is not signed off. In release-1.0 the tile's whole sign-off run
+is OPEN and the cluster's is not PASS, and the open items are given in the
+following table. Timing figures are sign-off's or the flat run's, with
+extracted parasitics. The project's own wells check finds every well at a
+tap of its own level, so the LVS item stands as a tool row.
 
 =====================  ==================================================  ==========  ===============
 Item                   Figure                                              Limit       Run
 =====================  ==================================================  ==========  ===============
-Tile drop              VDD 1.023%, VSS 1.225%, at clock tree buffers       1.0%        tile-route-6
-Tile port registers    25 of 1,953 up to 49.1 ps from the mean at FF,      45.2 ps     tile-route-6
-                       egress registers behind raised egress gates
-Tile slew              six clock gate pins up to 0.347 ns at FF;           0.32 ns     tile-route-6
-                       ``scan_in[31]`` without a port buffer
-Tile insertion         281.9 ps at SS                                      200 ps      tile-route-6
-Levels                 the tile's whole run fails                          --          tile-route-6
-Cluster latency        549.7 ps at SS after the tree (spine mean)          450 ps      cluster-route-6
-Cluster slack          setup -0.3 ps at SS on ``ing_tdata[118]``, hold     0           cluster-route-5
-                       -2.4 ps at FF on 9 of 20,219 endpoints
-Cluster slew           6 pins at SS, worst 0.344 ns                        0.32 ns     cluster-route-5
-Cluster DRC            one V1.S.2 marker at (479.25, 18.46) um, in the     0           cluster-route-5
-                       647 of 3,234 windows that the deck ran on
-Cluster LVS wells      9,504 n-wells read without a tap, all inside the    tool row    cluster-route-5
+Tile drop              VSS 1.211% at one clock buffer in an SRAM           1.0%        release-1.0
+                       channel row whose strap has no via on its rail;
+                       VDD 0.752%
+Tile port registers    33 of 1,953 up to 59.0 ps from the mean at SS,      45.2 ps     release-1.0
+                       egress registers behind a raised clock gate fed
+                       over 135 um
+Tile insertion         263.3 ps at SS                                      200 ps      release-1.0
+Levels                 the tile's whole run is OPEN                        PASS        release-1.0
+Cluster latency        latest register 587.1 ps at SS, spine 551.9 ps      450 ps      release-1.0
+Cluster slack          setup -5.3 ps at SS on 4 of 19,946 endpoints,       0           release-1.0
+                       worst ``ing_tdata[4]``, through 8 hold buffers
+Cluster LVS wells      9,688 n-wells read without a tap, all inside the    tool row    release-1.0
                        tiles, whose taps the check does not look into
-Spine hold buffers     10.84% of the spine's cell area after the tree,     under 10%   cluster-route-6
-                       mostly on lane inputs: the tile branch and the
-                       spine's delay buffers fall differently from SS to
-                       FF
-Flat timing            hold -3.8 ps tile to spine at SS, -2.4 ps at FF     0           both runs
-Port registers, flat   9 of 13,510 outside 45 ps of the mean at SS,        45 ps       both runs
-                       worst 48.8 ps early
+Flat timing            setup -1.2 ps at SS in func and mbist,              0           release-1.0
+                       ``lane_rsp_ready[7]`` into a tile clock gate
+                       through a strip hold buffer; hold passes
+Port registers, flat   13 of 13,670 outside 45 ps of the mean at SS,       45 ps       release-1.0
+                       worst 52.6 ps early
+Tile port budgets      the cluster exceeds 5,418 of 10,743 tile pin        budgets     release-1.0
+                       budgets at SS and 6,404 of 11,328 at FF in func:    of the
+                       inputs arrive late (``ing_valid`` of tile 3 at      tile
+                       517.2 ps against 300 ps at SS, lane inputs up to
+                       480.7 ps against 400 ps at FF, behind hold
+                       buffers), and at FF inputs change up to 18.1 ps
+                       before the tile's mean, whose registers stand
+                       later than the spine's there; every output
+                       budget holds
 =====================  ==================================================  ==========  ===============
 
-The remaining windows of the DRC deck are given by the release run. The
-RTL has changed twice since the frozen RTL of these runs: the tile keeps
-one head-select register for each lane word of ``lane_rsp_data``, and
-``egr_tdest`` and ``egr_tlast`` reset to 0. The views of the runs above
-therefore do not match the present RTL, and tile-route-6 and
-cluster-route-6 will replace every figure marked with a run.
+The cluster's DRC deck ran on 647 of its 3,234 windows and the tile's on 69
+of 342, drawn by sign-off; the other windows were not run. The ring_clk
+means of the tiles differ by up to 89 ps at FF (187.0 to 275.6 ps), which
+the ring's 2.25 ns budgets absorb.

@@ -42,6 +42,7 @@ tile-route-5     a058eca    sign-off      -0.9      -1.3      -1.3      0       
 cluster-route-5  a058eca    sign-off      -0.3      -0.3      -2.4      0         0         268,598
 tile-route-6     f18819a    sign-off      +65.6     0         +7.7      0         0         18,482
 cluster-route-6  f18819a    global route  +10.3     0         +10.0     0         12,128    --
+tile-route-7     f18819a    global route  +39.8     0         +10.0     0         18,072    --
 ===============  =========  ============  ========  ========  ========  ========  ========  ============
 
 The area column gives the placed design area (cells, taps and SRAMs) where

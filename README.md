@@ -8,78 +8,97 @@ I/Q. It holds eight copies of the hardened tile `vmc_tile`, each with two
 XOR bank hash and two butterfly networks, and a spine with the AXI4-Stream
 ingress and egress, the register ring and the MBIST controller.
 
-![Tile after detailed routing](runs/vmc_tile_routed.png)
+![Cluster after detailed routing](runs/vmc_cluster_routed.png)
 
-The picture shows the tile of tile-route-5 after detailed routing, as the
-flow's final report draws it (ORFS `final_routing` image, reduced to 64
-colours). The 32 SRAMs stand in two rows of eight pairs, the lane-side logic
-fills the north band under the lane pins, which stand at least three tracks
-apart, and the stream and ring logic sits along the south edge.
+The picture shows the cluster of release-1.0 after detailed routing, drawn
+by `flow/scripts/cluster_image.py` from its final database: the eight
+hardened tiles (dark) in two rows of four, the spine between the rows with
+its routed wires, the lane strips along the north and south edges and the
+channels between the tiles. The tile's own picture is
+`runs/vmc_tile_routed.png`.
 
 ## Status
 
-The design is not signed off. The RTL, both testbenches, the reference
-model and the constraints of all three modes are complete at full size
-(8 tiles, 256 SRAMs), and both levels have been taken to GDS. The tile
-(tile-route-6) went through a whole sign-off run: it passes 24 checks,
-among them slack (setup +65.6 ps, hold +7.7 ps, extracted), clock slew
-(40.4 ps at TT), routing, DRC and LVS, and leaves open port skew at FF (25
-egress registers up to 49.1 ps from the mean against 45.2 ps), six clock
-gate pins over the slew limit, both from five egress clock gates that the
-tree's trim hung on a 150 um branch, and IR drop (VSS 1.225% against its
-1.0% share). The cluster of the last whole sign-off run (cluster-route-5)
-leaves slack (2.4 ps of hold), electrical (6 pins), one DRC marker, and
-levels open; the cluster's run on the new tile (cluster-route-6) is given
-in its record. The cluster's LVS item reads the tiles' wells without their
-taps; it stands as a `tool:` row, and `make wells` checks each level's
-wells against its own taps in its place. Each open item stands in
-`signoff/pending` with its figure.
+**The design is not signed off.** Release 1.0 is the run of `make signoff`
+from a clean checkout of commit 67d565f recorded in `runs/release-1.0.rst`.
+Both levels went from RTL to GDS in it, and neither whole sign-off run says
+SIGNOFF PASS:
+
+- `vmc_tile`: SIGNOFF OPEN, 27 checks passed, open `ir` and `clocks`.
+- `vmc_cluster`: SIGNOFF FAIL, 24 checks passed, open `lvs` (a `tool:`
+  row), `slack` and `levels`; failed `drc` and `electrical` only because
+  their pending rows from cluster-route-5 had nothing left under them (both
+  checks pass every item), and `record`, since the cell area and wire
+  length moved more than 2% from the figures recorded in cluster-route-5.
+  Those rows were removed and the cluster's sign-off was run again on the
+  same databases with `--record` (the release record gives its verdict).
+
+The open items, each with its row in `signoff/pending`:
+
+| Item | Release 1.0 | Limit |
+|---|---|---|
+| Tile IR drop | VSS 1.211% at one clock buffer in the SRAM channel, whose strap has no via on its rail (VDD 0.752%) | 1.0% |
+| Tile port skew | 33 of 1,953 port registers up to 59.0 ps from the mean (egress registers behind a raised clock gate fed over 135 um) | 45.2 ps |
+| Cluster setup | -5.3 ps at SS on 4 endpoints (`ing_tdata[4]` into `ingress.skid_beat[4]`, 8 hold buffers on the path) | 0 |
+| Cluster levels | the tile's run is OPEN | tile PASS |
+| Cluster LVS wells | `tool:` row: the check reads 9,688 n-wells inside the tiles without the tiles' taps; `make wells` stands in and passes (1,453 tile wells, 3,488 cluster wells) | -- |
+| Flat timing | setup -1.2 ps at SS in func and mbist (`lane_rsp_ready[7]` into a tile clock gate, through a strip hold buffer); hold passes | 0 |
+| Port registers, flat | 13 of 13,670 outside the window at SS, worst 52.6 ps early | 45 ps |
+| Tile port budgets | the cluster uses more than the tile's budget on 5,418 of 10,743 pin budgets at SS, all on inputs (`ing_valid` of tile 3 at 517.2 ps of 300 ps; lane inputs up to 480.7 ps of 400 ps at FF); every output budget holds | the tile's budgets |
+| Tile insertion | 263.3 ps at SS | 200 ps |
+| Clock latency | latest register 587.1 ps at SS | 450 ps |
 
 The RTL is frozen at commit a058eca. Since then, an RTL change needs a
 reason from a report, a review or a failing test. The RTL of commit
 f18819a gives the lane port one head-select register for each lane word
 (setup of tile-route-5) and resets `egr_tdest` and `egr_tlast` (four-state
-run). The last changes before
-the freeze registered the stream engines' arming (the `lane_release` path
-of tile-place-4), kept the register copies that synthesis had merged, and
-gave the spine 24 scan chains, since its 6,818 flops need at least 18 of
-400.
+run). The last changes before the freeze registered the stream engines'
+arming (the `lane_release` path of tile-place-4), kept the register copies
+that synthesis had merged, and gave the spine 24 scan chains, since its
+6,818 flops need at least 18 of 400.
 
 ## Targets and results
 
-Each figure names the run that produced it; runs are listed in
-`runs/runs.rst`. Figures at global routing use estimated parasitics.
+Every figure below comes from release-1.0 (commit 67d565f, `make signoff`
+from a clean checkout), read from its sign-off reports or its own checks.
+Timing is with extracted parasitics.
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Measured in release-1.0 | From |
 |---|---|---|---|
-| Tile setup at SS with 5% OCV | 904.2 ps, WNS >= 0 | +65.6 ps, extracted (sign-off) | tile-route-6 |
-| Tile hold at FF | >= 0 | +7.7 ps, extracted (sign-off) | tile-route-6 |
-| Cluster setup at SS | WNS >= 0 | -0.3 ps on `ing_tdata[118]`, extracted, with the routed tile's views | cluster-route-5 |
-| Cluster hold at FF | >= 0 | -2.4 ps on 9 endpoints, extracted | cluster-route-5 |
-| Flat timing across both levels | met in all modes | setup passes in every mode; hold -3.8 ps tile to spine at SS, -2.4 ps at FF | `make flat-timing` on tile-route-5 and cluster-route-5 |
-| Tile insertion delay | at most 200 ps | 281.9 ps at SS, 199.3 ps at FF (sign-off's mean register arrival); missed by three trees | tile-route-6 |
-| Clock latency from `clk` | at most 450 ps to any register | latest register 573.5 ps at SS (cluster-route-5 with the tile-route-5 views, `make targets`); spine mean 549.7 ps after the tree (cluster-route-6, flow) | `make targets`, cluster flow |
-| Port registers at the cluster | within 45 ps of the mean | 9 of 13,510 outside at SS, worst 48.8 ps early; none at FF | `make port-arrivals` on tile-route-5 and cluster-route-5 |
+| Tile setup at SS with 5% OCV | 904.2 ps, WNS >= 0 | +48.8 ps | tile sign-off, slack |
+| Tile hold at FF | >= 0 | +9.4 ps | tile sign-off, slack |
+| Cluster setup at SS | WNS >= 0 | -5.3 ps on 4 of 19,946 endpoints (`ing_tdata[4]`), with the tile's views | cluster sign-off, slack |
+| Cluster hold at FF | >= 0 | +1.4 ps | cluster sign-off, slack |
+| Flat timing across both levels | met in all modes | hold met in every mode (tile to spine +30.2 ps at SS, +14.9 ps at FF); setup -1.2 ps at SS in func and mbist; shift met | `make flat-timing` |
+| Tile port budgets | the cluster within each tile pin's budget | exceeded on 5,418 of 10,743 pin budgets at SS and 6,404 of 11,328 at FF (func) | `make tile-budgets` |
+| Tile insertion delay | at most 200 ps | 263.3 ps at SS, 209.9 at TT, 185.0 at FF (mean register arrival) | tile sign-off, clocks |
+| Clock latency from `clk` | at most 450 ps to any register | 587.1 ps at SS (tile registers; spine 551.9 ps) | `make targets` |
+| Tile clock slew | at most 60 ps at TT | 39.9 ps | tile sign-off, clocks |
+| Tile port registers | within 45.2 ps of the mean | 59.0 ps at SS on 33 of 1,953 | tile sign-off, clocks |
+| Port registers at the cluster | within 45 ps of the mean | 13 of 13,670 outside at SS (worst 52.6 ps early); none at FF | `make port-arrivals` |
 | Read latency | at most 7 cycles | 6 at the tile and at the cluster pins | benches, workload |
 | Write readable after | at most 5 cycles | 1 | benches, workload |
 | 4096-point radix-4 FFT | at most 1,614 cycles | 1,584 (cluster), 1,590 (tile) | benches, workload |
 | Lane stalls during the FFT | 0 | 0 | benches, workload |
 | MBIST cycles | under 10,000 | 5,151 | cluster bench, mbist |
 | SRAMs tested by MBIST from the top | 256 | 256, none failing | cluster bench, mbist |
-| Stuck bit located by MBIST | exactly that SRAM | passes on both levels' RTL and netlists (gatesim) | benches, mbist_fault, tile-route-5, cluster-route-5 |
-| Mutants caught | 85% of 30, 70% of 20 in control | tile 96.7% (one survivor, unreachable at the minimum reset length) and 100%, cluster 100% and 100% | `make function`, RTL of f18819a |
-| Line and branch coverage | 90% of each | tile 100% and 100%, cluster 100% and 99.4% (the tile counters' saturation is reached only in the tile bench) | `make function`, RTL of f18819a |
-| Four-state run from X | no control output unknown after reset | passes at both levels (RTL), `egr_tdest` and `egr_tlast` held at their reset value until the first beat | `make four-state`, RTL of f18819a |
-| Scan shift through every chain | every chain reads back | the routed tile's 32 chains pass (tile-route-6); the routed cluster's 280 chains passed on cluster-route-5 | `make scan-shift` on tile-route-6, and on tile-route-5 and cluster-route-5 |
-| Tile utilization | 56% | 58.8% routed | `make targets` on tile-route-6 |
-| Outline | about 2:1; at most 34,000 um2 (tile) and 331,000 um2 (cluster) | 1.84:1, die 767.2 x 416.1 um (319,222 um2, cluster-route-5); tile 179.28 x 181.71 um (32,577 um2, tile-route-6) | `make targets`, sign-off's goals |
-| Plain channels between tiles | at most 10 um | 9.936 um | `make targets` on cluster-route-5 |
-| SLVT share | at most 35% of cells | 9.1% (tile, tile-route-6), 9.8% (spine, cluster-route-5) | `make targets` |
-| Scan chains | at most 400 flops | 280 chains of 98 to 324 flops (tile chains 98 to 324, spine chains 148 to 290) | cluster-place-3, checks-place-3 |
-| Hold buffers | under 10% of cell area | 4.85% (tile, tile-route-6); 7.53% (spine, cluster-route-5); 10.84% of the spine's cells after the tree in cluster-route-6 | `make targets`, the cluster flow's report |
-| Static IR drop | 1.0% tile, 2.0% cluster | tile VDD 1.023%, VSS 1.225% (tile-route-6); cluster VDD 0.75%, VSS 0.54% (cluster-route-5); 1.98% in all | tile-route-6, cluster-route-5 |
-| Size | about 204,000 placed cells | 416,669 placed cells with the tiles' (8 x 46,553 in the tile, 44,245 in the spine), 315,879 logic cells without taps, fill and buffers of the flow | tile-route-5, cluster-route-5 (sign-off figures) |
-| Sign-off | SIGNOFF PASS on both levels | tile FAIL: 24 pass, failed electrical (and slack only for its stale pending row, since removed), open ir, clocks (tile-route-6); cluster: 25 pass, open drc, lvs (tool), slack, electrical, levels (cluster-route-5); no sign-off of cluster-route-6 | tile-route-6, cluster-route-5 |
+| Stuck bit located by MBIST | exactly that SRAM | passes on both levels' RTL and on the synthesized and final netlists | benches and gatesim, mbist_fault |
+| Mutants caught | 85% of 30, 70% of 20 in control | tile 96.7% (one survivor) and 100%, cluster 100% and 100% | `make function` |
+| Line and branch coverage | 90% of each | tile 100% and 100%, cluster 100% and 99.4% | `make function` |
+| Four-state run from X | no control output unknown after reset | passes at both levels | `make four-state` |
+| Scan shift through every chain | every chain reads back | tile 32 chains, cluster 280 chains (98 to 324 flops), all read back | `make scan-shift` |
+| Tile utilization | 56% | 58.8% | `make targets` |
+| Outline | about 2:1; at most 34,000 um2 (tile) and 331,000 um2 (cluster) | cluster 767.2 x 415.5 um (318,808 um2, 1.85:1); tile 179.28 x 181.71 um (32,577 um2) | sign-off goals, `make targets` |
+| Plain channels between tiles | at most 10 um | 9.936 um | `make targets` |
+| SLVT share | at most 35% of cells | 9.1% (tile), 8.6% (spine), 9.1% (cluster with its tiles) | `make targets` |
+| Scan chains | at most 400 flops | 280 chains of 98 to 324 flops | `make targets` |
+| Hold buffers | under 10% of cell area | 4.82% (tile), 7.77% (spine), 5.13% (cluster with its tiles) | `make targets` |
+| Static IR drop | 1.0% tile, 2.0% cluster, 3% in all | tile VSS 1.211%, VDD 0.752%; cluster 0.84%; 2.05% in all | sign-off ir, `make targets` |
+| Clock slew and port skew at the cluster | 60 ps, 45.2 ps | 51.7 ps, 25.0 ps | cluster sign-off, clocks |
+| DRC | no marker | none in the tile (69 of 342 windows) or the cluster (647 of 3,234 windows) | sign-off drc |
+| Size | about 204,000 placed cells | 414,953 placed cells with the tiles' (8 x 46,309 in the tile, 44,481 in the spine) | sign-off size, `make targets` |
+| Power | -- | tile 194.5 mW at TT on the workload (163.5 mW of it the SRAMs' Liberty); cluster 1,566.5 mW | sign-off power |
+| Sign-off | SIGNOFF PASS on both levels | tile OPEN (ir, clocks); cluster FAIL (see Status) | `make signoff` |
 
 ## Building
 
@@ -99,10 +118,10 @@ numpy. `build/` holds every output and is never committed.
 | `make cluster-place` | the tile views and the cluster flow through placement |
 | `make tile-final`, `make cluster-final` | each level's flow to GDS (the cluster after the tile) |
 | `make four-state`, `make scan-shift` | the four-state run of both levels' RTL, and the scan shift through every chain of both netlists |
-| `make targets`, `make flat-timing`, `make port-arrivals`, `make wells` | the targets that `signoff` does not measure (the clock-latency caps among them), timing of both levels flat, and each level's n-wells against its own taps |
+| `make targets`, `make flat-timing`, `make port-arrivals`, `make tile-budgets`, `make wells` | the targets that `signoff` does not measure (the clock-latency caps among them), timing of both levels flat, the port registers' clock arrivals, each tile pin's budget against what the cluster gives it, and each level's n-wells against its own taps (checks/README.rst) |
 | `make views` | both levels' hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC of each mode) from the final databases, and the cluster's read back (views/README.rst) |
 | `make own-checks-cases` | each own check run on its bad input, which it must fail |
-| `make signoff` | every level from a clean checkout to GDS, `signoff run` on each, and the own checks; takes hours |
+| `make signoff` | every level from a clean checkout to GDS, `signoff run` on each, the views and the own checks with their bad inputs, in four phases: (1) model, function and the tile flow; (2) the tile's sign-off beside the cluster flow; (3) the cluster's sign-off beside the views; (4) the own checks. Every phase runs even after a failure, and the target fails if any step did. `NUM_CORES` sets the flows' threads, `JOBS` and `CLUSTER_JOBS` the sign-off's; the release ran `make signoff NUM_CORES=10 JOBS=4 CLUSTER_JOBS=12` on 15 cores |
 | `make ci` | what CI runs: model, function, tile-early and cluster-early, the function runs beside the tile flow |
 
 CI runs `.ci/run`, which calls `make ci`.
