@@ -15,35 +15,39 @@ sign-off gives the whole run's timing, with extracted parasitics, and the
 router's markers left at the end of detailed routing.
 A tile run from tile-cts-1 on, and a cluster run from cluster-place-2 on,
 has a record of its own (runs/tile-NAME.rst, runs/cluster-NAME.rst).
+release-1.0, the run of ``make signoff`` from a clean checkout of commit
+67d565f, is recorded in runs/release-1.0.rst, with one row for each level.
 
-===============  =========  ============  ========  ========  ========  ========  ========  ============
-Run              RTL        Stage         WNS (ps)  TNS (ps)  Hold      Overflow  DRC       Area (um2)
-===============  =========  ============  ========  ========  ========  ========  ========  ============
-tile-place-1     early      placement     +31.5     0         -9.6      --        --        56.2%
-tile-place-2     early      placement     +17.0     0         -9.9      --        --        56.1%
-tile-place-3     4ab2223    placement     +33.6     0         -13.0     --        --        56.2%
-tile-place-4     68d365f    placement     +8.3      0         -9.9      --        --        17,475
-tile-cts-1       68d365f    clock tree    -0.8      -1.4      +9.9      --        --        --
-tile-route-1     f28c9a7    global route  +6.4      0         +0.1      0         --        18,647
-tile-route-2     f28c9a7    global route  --        --        --        114       --        --
-tile-route-3     f28c9a7    global route  +6.8      0         +3.7      0         23,036    --
-cluster-place-1  ff1a7a3    placement     -481.8    --        --        --        --        260,604
-cluster-place-2  f28c9a7    placement     +1.9      0         --        --        --        261,285
-cluster-cts-1    f28c9a7    clock tree    --        --        -147      --        --        --
-cluster-cts-2    f28c9a7    clock tree    --        --        -205.8    --        --        --
-cluster-route-1  f28c9a7    global route  -63.3     -601.8    -260.3    0         11,322    261,780
-cluster-place-3  a058eca    placement     +8.8      0         --        --        --        261,333
-tile-cts-2       f28c9a7    global route  +7.2      0         +10.0     0         --        --
-cluster-route-2  a058eca    global route  -52.5     -492.1    -161.3    0         11,895    268,044
-cluster-cts-3    a058eca    global route  +0.2      0         +10.0     0         --        268,179
-tile-route-4     f28c9a7    sign-off      -7.5      -56.5     -10.0     0         1,988     18,619
-cluster-route-3  a058eca    GDS           --        --        --        0         0         268,229
-tile-route-5     a058eca    sign-off      -0.9      -1.3      -1.3      0         1         18,598
-cluster-route-5  a058eca    sign-off      -0.3      -0.3      -2.4      0         0         268,598
-tile-route-6     f18819a    sign-off      +65.6     0         +7.7      0         0         18,482
-cluster-route-6  f18819a    global route  +10.3     0         +10.0     0         12,128    --
-tile-route-7     f18819a    global route  +39.8     0         +10.0     0         18,072    --
-===============  =========  ============  ========  ========  ========  ========  ========  ============
+=====================  =========  ============  ========  ========  ========  ========  ========  ============
+Run                    RTL        Stage         WNS (ps)  TNS (ps)  Hold      Overflow  DRC       Area (um2)
+=====================  =========  ============  ========  ========  ========  ========  ========  ============
+tile-place-1           early      placement     +31.5     0         -9.6      --        --        56.2%
+tile-place-2           early      placement     +17.0     0         -9.9      --        --        56.1%
+tile-place-3           4ab2223    placement     +33.6     0         -13.0     --        --        56.2%
+tile-place-4           68d365f    placement     +8.3      0         -9.9      --        --        17,475
+tile-cts-1             68d365f    clock tree    -0.8      -1.4      +9.9      --        --        --
+tile-route-1           f28c9a7    global route  +6.4      0         +0.1      0         --        18,647
+tile-route-2           f28c9a7    global route  --        --        --        114       --        --
+tile-route-3           f28c9a7    global route  +6.8      0         +3.7      0         23,036    --
+cluster-place-1        ff1a7a3    placement     -481.8    --        --        --        --        260,604
+cluster-place-2        f28c9a7    placement     +1.9      0         --        --        --        261,285
+cluster-cts-1          f28c9a7    clock tree    --        --        -147      --        --        --
+cluster-cts-2          f28c9a7    clock tree    --        --        -205.8    --        --        --
+cluster-route-1        f28c9a7    global route  -63.3     -601.8    -260.3    0         11,322    261,780
+cluster-place-3        a058eca    placement     +8.8      0         --        --        --        261,333
+tile-cts-2             f28c9a7    global route  +7.2      0         +10.0     0         --        --
+cluster-route-2        a058eca    global route  -52.5     -492.1    -161.3    0         11,895    268,044
+cluster-cts-3          a058eca    global route  +0.2      0         +10.0     0         --        268,179
+tile-route-4           f28c9a7    sign-off      -7.5      -56.5     -10.0     0         1,988     18,619
+cluster-route-3        a058eca    GDS           --        --        --        0         0         268,229
+tile-route-5           a058eca    sign-off      -0.9      -1.3      -1.3      0         1         18,598
+cluster-route-5        a058eca    sign-off      -0.3      -0.3      -2.4      0         0         268,598
+tile-route-6           f18819a    sign-off      +65.6     0         +7.7      0         0         18,482
+cluster-route-6        f18819a    global route  +10.3     0         +10.0     0         12,128    --
+tile-route-7           f18819a    global route  +39.8     0         +10.0     0         18,072    --
+release-1.0 tile       f18819a    sign-off      +48.8     0         +9.4      0         0         18,484
+release-1.0 cluster    f18819a    sign-off      -5.3      -11.2     +1.4      0         0         267,543
+=====================  =========  ============  ========  ========  ========  ========  ========  ============
 
 The area column gives the placed design area (cells, taps and SRAMs) where
 it was recorded, and the utilization otherwise. The tile's core is 177.12 x
