@@ -25,13 +25,13 @@ Both levels went from RTL to GDS in it, and neither whole sign-off run says
 SIGNOFF PASS:
 
 - `vmc_tile`: SIGNOFF OPEN, 27 checks passed, open `ir` and `clocks`.
-- `vmc_cluster`: SIGNOFF FAIL, 24 checks passed, open `lvs` (a `tool:`
-  row), `slack` and `levels`; failed `drc` and `electrical` only because
-  their pending rows from cluster-route-5 had nothing left under them (both
-  checks pass every item), and `record`, since the cell area and wire
-  length moved more than 2% from the figures recorded in cluster-route-5.
-  Those rows were removed and the cluster's sign-off was run again on the
-  same databases with `--record` (the release record gives its verdict).
+- `vmc_cluster`: SIGNOFF OPEN, 26 checks passed, open `lvs` (a `tool:`
+  row), `slack` and `levels`. This is the run of the cluster's sign-off
+  again on the release's databases with `--record`: the run inside
+  `make signoff` read FAIL on the pending rows of `drc` and `electrical`,
+  both of which now pass every item, and on `record`, since the cell area
+  and wire length had moved more than 2% from cluster-route-5's recorded
+  figures. The rows were removed and the figures renewed.
 
 The open items, each with its row in `signoff/pending`:
 
@@ -98,7 +98,7 @@ Timing is with extracted parasitics.
 | DRC | no marker | none in the tile (69 of 342 windows) or the cluster (647 of 3,234 windows) | sign-off drc |
 | Size | about 204,000 placed cells | 414,953 placed cells with the tiles' (8 x 46,309 in the tile, 44,481 in the spine) | sign-off size, `make targets` |
 | Power | -- | tile 194.5 mW at TT on the workload (163.5 mW of it the SRAMs' Liberty); cluster 1,566.5 mW | sign-off power |
-| Sign-off | SIGNOFF PASS on both levels | tile OPEN (ir, clocks); cluster FAIL (see Status) | `make signoff` |
+| Sign-off | SIGNOFF PASS on both levels | tile OPEN (ir, clocks); cluster OPEN (lvs `tool:` row, slack, levels) on the run again with `--record`, FAIL inside `make signoff` (see Status) | `make signoff` |
 
 ## Building
 
