@@ -242,7 +242,8 @@ With those rows removed, the run again on the same databases with
   SIGNOFF OPEN vmc_cluster (not signed off): 26 passed; open: lvs, slack, levels; not applicable: frozen, antenna, rebuilt, faults, record
 
 and wrote its 20 figures to runs/signoff.csv, which the next whole run is
-compared with. The figures of both runs are the same; the table below
+compared with. Every figure of the two runs is the same but the RTL
+simulation's run time; the table below
 gives them.
 
 ==============  ===============================  ===============================
