@@ -243,8 +243,7 @@ With those rows removed, the run again on the same databases with
 
 and wrote its 20 figures to runs/signoff.csv, which the next whole run is
 compared with. Every figure of the two runs is the same but the RTL
-simulation's run time; the table below
-gives them.
+simulation's run time; the table below gives them.
 
 ==============  ===============================  ===============================
 Check           cluster-route-5                  release-1.0
@@ -401,3 +400,70 @@ The release is not signed off. What stays open or unchecked:
 - The tile's sign-off was not run with ``--record``: its figures lie
   within 2% of those recorded from tile-route-6, and its record check
   passes.
+
+8. Netlist simulations
+======================
+
+The MBIST and the other bench runs on the netlists are sign-off's gatesim
+item, on the synthesized (``synth``) and the final (``final``) netlist of
+each level. The tile's lines::
+
+  pass  synth/test=workload: passes from seed1, seed2, seed3, ones
+  pass  synth/test=patterns,seed=1: passes from seed1, seed2, seed3, ones
+  pass  synth/test=backpressure,seed=2: passes from seed1, seed2, seed3, ones
+  pass  synth/test=streams,seed=3: passes from seed1, seed2, seed3, ones
+  pass  synth/test=ring,seed=4: passes from seed1, seed2, seed3, ones
+  pass  synth/test=reset_core,seed=5,verilator+rand+reset+2,verilator+seed+5: passes from seed1, seed2, seed3, ones
+  pass  synth/test=reset_ring,seed=6,verilator+rand+reset+2,verilator+seed+6: passes from seed1, seed2, seed3, ones
+  pass  synth/test=reset_both,seed=7,verilator+rand+reset+2,verilator+seed+7: passes from seed1, seed2, seed3, ones
+  pass  synth/test=mbist,seed=8: passes from seed1, seed2, seed3, ones
+  pass  synth/test=mbist_fault,seed=9: passes from seed1, seed2, seed3, ones
+  pass  synth/test=saturation,seed=10: passes from seed1, seed2, seed3, ones
+  pass  synth/test=backpressure,seed=11: passes from seed1, seed2, seed3, ones
+  pass  final/test=workload: passes from seed1, seed2, seed3, ones
+  pass  final/test=patterns,seed=1: passes from seed1, seed2, seed3, ones
+  pass  final/test=backpressure,seed=2: passes from seed1, seed2, seed3, ones
+  pass  final/test=streams,seed=3: passes from seed1, seed2, seed3, ones
+  pass  final/test=ring,seed=4: passes from seed1, seed2, seed3, ones
+  pass  final/test=reset_core,seed=5,verilator+rand+reset+2,verilator+seed+5: passes from seed1, seed2, seed3, ones
+  pass  final/test=reset_ring,seed=6,verilator+rand+reset+2,verilator+seed+6: passes from seed1, seed2, seed3, ones
+  pass  final/test=reset_both,seed=7,verilator+rand+reset+2,verilator+seed+7: passes from seed1, seed2, seed3, ones
+  pass  final/test=mbist,seed=8: passes from seed1, seed2, seed3, ones
+  pass  final/test=mbist_fault,seed=9: passes from seed1, seed2, seed3, ones
+  pass  final/test=saturation,seed=10: passes from seed1, seed2, seed3, ones
+  pass  final/test=backpressure,seed=11: passes from seed1, seed2, seed3, ones
+
+The cluster's lines::
+
+  pass  synth/test=workload: passes from seed1, seed2, seed3, ones
+  pass  synth/test=mbist: passes from seed1, seed2, seed3, ones
+  pass  synth/test=mbist_fault,seed=1: passes from seed1, seed2, seed3, ones
+  pass  synth/test=mbist_fault,seed=2: passes from seed1, seed2, seed3, ones
+  pass  synth/test=ring: passes from seed1, seed2, seed3, ones
+  pass  synth/test=lanes,seed=1: passes from seed1, seed2, seed3, ones
+  pass  synth/test=lanes,seed=2: passes from seed1, seed2, seed3, ones
+  pass  synth/test=streams,seed=1: passes from seed1, seed2, seed3, ones
+  pass  synth/test=streams,seed=2: passes from seed1, seed2, seed3, ones
+  pass  synth/test=resets,seed=1,verilator+rand+reset+2,verilator+seed+11: passes from seed1, seed2, seed3, ones
+  pass  synth/test=resets,seed=2: passes from seed1, seed2, seed3, ones
+  pass  final/test=workload: passes from seed1, seed2, seed3, ones
+  pass  final/test=mbist: passes from seed1, seed2, seed3, ones
+  pass  final/test=mbist_fault,seed=1: passes from seed1, seed2, seed3, ones
+  pass  final/test=mbist_fault,seed=2: passes from seed1, seed2, seed3, ones
+  pass  final/test=ring: passes from seed1, seed2, seed3, ones
+  pass  final/test=lanes,seed=1: passes from seed1, seed2, seed3, ones
+  pass  final/test=lanes,seed=2: passes from seed1, seed2, seed3, ones
+  pass  final/test=streams,seed=1: passes from seed1, seed2, seed3, ones
+  pass  final/test=streams,seed=2: passes from seed1, seed2, seed3, ones
+  pass  final/test=resets,seed=1,verilator+rand+reset+2,verilator+seed+11: passes from seed1, seed2, seed3, ones
+  pass  final/test=resets,seed=2: passes from seed1, seed2, seed3, ones
+
+The scan shift of ``make scan-shift`` on the final netlists::
+
+  scan_shift: vmc_tile: 32 chains, 98 to 324 flops, 0 inverting, 10142 of 10142 flops on complete chains (table build/sim/scan_shift_tile/chains.txt)
+  scan_shift: PASS: vmc_tile: 32 chains, 98 to 324 flops, 972 shift cycles, 32 chains read back
+  scan_shift: vmc_cluster: 280 chains, 98 to 324 flops, 0 inverting, 87954 of 87954 flops on complete chains (table build/sim/scan_shift_cluster/chains.txt)
+  scan_shift: PASS: vmc_cluster: 280 chains, 98 to 324 flops, 972 shift cycles, 280 chains read back
+
+The flat timing of ``make flat-timing`` in func, shift and mbist at SS and
+FF is given in section 5.
