@@ -48,6 +48,11 @@ The open items, each with its row in `signoff/pending`:
 | Tile insertion | 263.3 ps at SS | 200 ps |
 | Clock latency | latest register 587.1 ps at SS | 450 ps |
 
+Since release-1.0 the tile's strap step also tries the rows next to a
+clock buffer (commit 56436a8), for the tile's VSS drop; no flow or sign-off
+has run with it yet, so a new `make signoff` will not repeat release-1.0's
+tile exactly.
+
 The RTL is frozen at commit a058eca. Since then, an RTL change needs a
 reason from a report, a review or a failing test. The RTL of commit
 f18819a gives the lane port one head-select register for each lane word
