@@ -88,7 +88,13 @@ global_route -start_incremental
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_gate_cloning \
   -repair_tns $::env(TNS_END_PERCENT) -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+# Hold repair keeps the setup margin. Without it, the cluster's repair of
+# release-1.0 spent setup down to +4.8 ps estimated with 636 hold buffers,
+# and sign-off read -5.3 ps at SS on the routed result (ing_tdata[4] into
+# ingress.skid_beat[4]). Setup is repaired once more after it.
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_gate_cloning \
+  -repair_tns $::env(TNS_END_PERCENT) -verbose
 eco_report "Repaired, changed nets estimated"
 
 # Only new and resized cells move in legalization.

@@ -28,10 +28,12 @@ set_propagated_clock [all_clocks]
 set total 0.0
 set count 0
 set gate_times {}
+set ::trim_sta_pins [dict create]
 foreach pin [sta::all_registers -clock_pins] {
   if {[[[$pin instance] cell] name] eq "fakeram7_256x32"} continue
   if {"clk" ni [get_full_name [get_property $pin clocks]]} continue
   set time [clock_arrival $pin slow]
+  dict set ::trim_sta_pins [sta::sta_to_db_pin $pin] $pin
   set total [expr {$total + $time}]
   incr count
   set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
@@ -67,17 +69,59 @@ dict for {gate times} $gate_times {
   }
 }
 # One buffer for the raised gates of each leaf, of the leaf's own master,
-# at the gates' centre. A leaf left with only the builder's dummy loads goes,
-# with them.
+# at the gates' centre. Its input is taken from the tree net, above the
+# leaves of either tree, that puts the gates' registers nearest the mean by
+# the estimate, among the eight whose drivers stand nearest the gates. In
+# release-1.0 the leaf's own upper net served: clkbuf_raise_1 stood at the
+# south edge, 135 um from clkbuf_2_2_0_clk, whose wire the estimate read at
+# 39.6 ps and extraction at 70.4 ps, and the registers behind the three
+# egress gates stood 59.0 ps after the mean against the 45.2 ps window. A
+# near source keeps that wire short, where the estimate holds.
+
+# Registers' mean clock arrival behind a set of gates, at SS
+proc gate_registers_arrival {gates} {
+  # The edits leave the arrivals stale until a search runs again.
+  sta::worst_slack_cmd max
+  set total 0.0
+  set count 0
+  foreach gate $gates {
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+      if {![$iterm isInputSignal]} continue
+      if {![dict exists $::trim_sta_pins $iterm]} continue
+      set total [expr {$total + [clock_arrival [dict get $::trim_sta_pins $iterm] slow]}]
+      incr count
+    }
+  }
+  if {!$count} { return "" }
+  return [expr {$total / $count}]
+}
+
+# Tree nets above the leaves: clock nets driven by a buffer that drive
+# buffers, outside the SRAM branch and the trim's own nets
+set source_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set name [$net getName]
+  if {[string match sram_clk* $name] || [string match clknet_trim_* $name] || [string match clknet_raise_* $name]} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+  set drives_buffer 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set drives_buffer 1
+      break
+    }
+  }
+  if {$drives_buffer} { lappend source_nets $net }
+}
+
 set branches 0
 dict for {leaf gates} $raised_gates {
   incr branches
-  set upper  [[$leaf findITerm A] getNet]
   set leaf_net [[$leaf findITerm Y] getNet]
   set buffer [odb::dbInst_create $block [$leaf getMaster] "clkbuf_raise_$branches"]
   set output [odb::dbNet_create $block "clknet_raise_$branches"]
   $output setSigType CLOCK
-  [$buffer findITerm A] connect $upper
   [$buffer findITerm Y] connect $output
   set x 0
   set y 0
@@ -89,8 +133,34 @@ dict for {leaf gates} $raised_gates {
     incr x $gate_x
     incr y $gate_y
   }
-  $buffer setLocation [expr {$x / [llength $gates]}] [expr {$y / [llength $gates]}]
+  set x [expr {$x / [llength $gates]}]
+  set y [expr {$y / [llength $gates]}]
+  $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
+
+  set ranked {}
+  foreach net $source_nets {
+    if {$net eq $leaf_net} continue
+    lassign [[[$net getFirstOutput] getInst] getLocation] driver_x driver_y
+    lappend ranked [list [expr {abs($driver_x - $x) + abs($driver_y - $y)}] $net]
+  }
+  set best ""
+  foreach entry [lrange [lsort -integer -index 0 $ranked] 0 7] {
+    lassign $entry distance net
+    [$buffer findITerm A] connect $net
+    estimate_parasitics -placement
+    set offset [expr {[gate_registers_arrival $gates] - $mean}]
+    utl::info FLW 995 [format "clkbuf_raise_%d on %s, driver %.1f um away: registers %+.1f ps from the mean" \
+      $branches [$net getName] [expr {$distance / 1000.0}] $offset]
+    if {$best eq "" || abs($offset) < abs([lindex $best 0])} {
+      set best [list $offset $net]
+    }
+    [$buffer findITerm A] disconnect
+  }
+  [$buffer findITerm A] connect [lindex $best 1]
+  utl::info FLW 994 [format "clkbuf_raise_%d fed from %s, registers %+.1f ps from the mean" \
+    $branches [[lindex $best 1] getName] [lindex $best 0]]
+
   set real_loads 0
   set dummies {}
   foreach iterm [$leaf_net getITerms] {
