@@ -128,9 +128,20 @@ utl::info FLW 978 "Tile clk pins due $insertion ps ahead of the spine's register
 estimate_parasitics -placement
 set spine  [mean_arrival $spine_flops slow]
 set latest [tcl::mathfunc::max {*}[lmap {net pins} $columns { mean_arrival $pins slow }]]
+# The root's delay is made of the tree's own BUFx24, about 26 ps a stage,
+# up to half a stage short of the target, and BUFx2 delay buffers finish
+# it. Of BUFx2 alone, four there took 63 ps at SS and 37 ps at FF (0.59),
+# while the tile clk pins arrive at 0.76 of their SS time at FF (326.7 and
+# 247.2 ps, release-1.0), so the spine fell early against the tiles at FF
+# and the lane inputs took hold buffers. A BUFx24 stage keeps about 0.7.
+# Tried on release-1.0's placement and views: two BUFx24 and one BUFx2 took
+# 61.1 ps at SS, and the spine's mean moved from 551.3 to 549.0 ps at SS
+# and from 390.7 to 392.5 ps at FF, 4 ps of the gap to the tiles at FF.
 if {$latest > $spine - $insertion} {
   set root [[$block findInst clk_spine_root] findITerm A]
-  pad_groups [dict create root [list [list $root] $spine_flops]] [expr {$latest + $insertion}] "Spine root"
+  set root_group [dict create root [list [list $root] $spine_flops]]
+  pad_groups $root_group [expr {$latest + $insertion - 13.0}] "Spine root" BUFx24_ASAP7_75t_SL 26.0
+  pad_groups $root_group [expr {$latest + $insertion}] "Spine root, finish"
   estimate_parasitics -placement
   set spine [mean_arrival $spine_flops slow]
 }
