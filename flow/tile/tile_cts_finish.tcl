@@ -166,13 +166,38 @@ foreach inst [$block getInsts] {
   utl::info FLW 996 "$name taken out, its [llength $loads] loads fed from [$trunk getName]"
 }
 
-# No buffer stands at the clk pin. With a BUFx24 beside the south-edge pin
-# taking the port's four loads (tile-route-8), the 88 um wire from it to
-# the roots at the core's centre still took 49 ps at SS, extracted, so the
-# roots' inputs were reached at 80.0 ps, as at 79.0 ps behind the SDC's
-# BUFx4 without it (release-1.0), and the mean register arrival moved only
-# from 263.3 to 261.1 ps; the views' insertion, read without a driving
-# cell, grew from 217.6 to 251.1 ps by the buffer's own stage.
+# -----------------------------------------------------------------------------
+# Clock port buffer
+# -----------------------------------------------------------------------------
+
+# The builder roots both trees and the SRAM row buffers on the port's own
+# net, 88 um from the south-edge pin at the core's centre. In release-1.0 the
+# port's driver (the SDC's BUFx4) reached those four inputs over 21.8 fF of
+# wire at 79 ps at SS, a third of the 263.3 ps insertion. A BUFx24 beside
+# the pin takes the net's loads, so that the port drives one input over a
+# short wire and the long wire is driven by a buffer of the tree's own size.
+# Every register moves by the same amount, and the trees' balance stays.
+set clock_port [$block findBTerm clk]
+set port_net   [$clock_port getNet]
+set port_loads {}
+foreach iterm [$port_net getITerms] {
+  if {[$iterm isInputSignal]} { lappend port_loads $iterm }
+}
+set port_buffer [odb::dbInst_create $block $sram_clock_buffer clkbuf_port]
+set port_output [odb::dbNet_create $block clknet_port]
+$port_output setSigType CLOCK
+foreach iterm $port_loads {
+  $iterm disconnect
+  $iterm connect $port_output
+}
+[$port_buffer findITerm A] connect $port_net
+[$port_buffer findITerm Y] connect $port_output
+set pin_box [$clock_port getBBox]
+set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2 - [$sram_clock_buffer getWidth] / 2}]
+set core [$block getCoreArea]
+$port_buffer setLocation $pin_x [$core yMin]
+$port_buffer setPlacementStatus PLACED
+utl::info FLW 993 "clkbuf_port beside the clk pin drives its [llength $port_loads] loads"
 global_connect
 detailed_placement
 
