@@ -30,7 +30,7 @@ had not touched::
 
 This is the stop that the cluster's ECO stage avoids by routing every net
 again (``ECO_REROUTE_ALL``); the tile's stage routes only the changed nets
-and their neighbours' and did not meet it in tile-route-6 to 8.
+and their neighbours', and met no such stop in release-1.0 or tile-route-8.
 
 Clock arrivals read by the flow's clock report on the routed database with
 that extraction, before the repair::
