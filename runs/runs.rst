@@ -47,6 +47,8 @@ cluster-route-6        f18819a    global route  +10.3     0         +10.0     0 
 tile-route-7           f18819a    global route  +39.8     0         +10.0     0         18,072    --
 release-1.0 tile       f18819a    sign-off      +48.8     0         +9.4      0         0         18,484
 release-1.0 cluster    f18819a    sign-off      -5.3      -11.2     +1.4      0         0         267,543
+tile-route-8           f18819a    sign-off      +50.0     0         +9.6      0         0         18,453
+tile-route-9           f18819a    detail route  +51.9     0         -3.6      0         18,204    --
 =====================  =========  ============  ========  ========  ========  ========  ========  ============
 
 The area column gives the placed design area (cells, taps and SRAMs) where
