@@ -129,7 +129,7 @@ sign-off measured.
 =================================  ==========  ==============================  ===============
 Item                               Limit       Measured                        Run
 =================================  ==========  ==============================  ===============
-Drop in the tile grid              1.0%        VDD 0.752%, VSS 1.211%          release-1.0
+Drop in the tile grid              1.0%        VDD 0.633%, VSS 0.443%          tile-route-8
 Drop in the cluster grid           2.0%        VDD 0.674%, VSS 0.838%          release-1.0
 Drop of both levels, worst rails   3%          2.05%                           release-1.0
 Tile power                         --          194.5 mW, of which 163.5 mW     release-1.0
@@ -160,7 +160,7 @@ Clock         Level                SS        TT        FF        Run
 ============  ===================  ========  ========  ========  ===============
 ``clk``       cluster              524.0 ps  422.6 ps  369.2 ps  release-1.0
 ``ring_clk``  cluster              324.5 ps  248.1 ps  210.6 ps  release-1.0
-``clk``       tile                 263.3 ps  209.9 ps  185.0 ps  release-1.0
+``clk``       tile                 261.2 ps  218.2 ps  197.4 ps  tile-route-8
 ``ring_clk``  tile                 62.4 ps   48.3 ps   41.3 ps   release-1.0
 ============  ===================  ========  ========  ========  ===============
 

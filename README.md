@@ -19,39 +19,32 @@ channels between the tiles. The tile's own picture is
 
 ## Status
 
-**The design is not signed off.** Release 1.0 is the run of `make signoff`
-from a clean checkout of commit 67d565f recorded in `runs/release-1.0.rst`.
-Both levels went from RTL to GDS in it, and neither whole sign-off run says
-SIGNOFF PASS:
-
-- `vmc_tile`: SIGNOFF OPEN, 27 checks passed, open `ir` and `clocks`.
-- `vmc_cluster`: SIGNOFF OPEN, 26 checks passed, open `lvs` (a `tool:`
-  row), `slack` and `levels`. This is the run of the cluster's sign-off
-  again on the release's databases with `--record`: the run inside
-  `make signoff` read FAIL on the pending rows of `drc` and `electrical`,
-  both of which now pass every item, and on `record`, since the cell area
-  and wire length had moved more than 2% from cluster-route-5's recorded
-  figures. The rows were removed and the figures renewed.
+**The design is not signed off.** `vmc_tile` signs off: tile-route-8
+(`runs/tile-route-8.rst`, the flow of commit e7f5f93 from release-1.0's
+placement) reads SIGNOFF PASS, 29 checks passed, in a run into
+`build/signoff/vmc_tile`. `vmc_cluster` is not yet signed off on that
+tile; its figures below are still those of release-1.0, the run of
+`make signoff` from a clean checkout of commit 67d565f recorded in
+`runs/release-1.0.rst`, whose cluster sign-off read SIGNOFF OPEN (26
+passed; open `lvs`, a `tool:` row, `slack` and `levels`).
 
 The open items, each with its row in `signoff/pending`:
 
-| Item | Release 1.0 | Limit |
-|---|---|---|
-| Tile IR drop | VSS 1.211% at one clock buffer in the SRAM channel, whose strap has no via on its rail (VDD 0.752%) | 1.0% |
-| Tile port skew | 33 of 1,953 port registers up to 59.0 ps from the mean (egress registers behind a raised clock gate fed over 135 um) | 45.2 ps |
-| Cluster setup | -5.3 ps at SS on 4 endpoints (`ing_tdata[4]` into `ingress.skid_beat[4]`, 8 hold buffers on the path) | 0 |
-| Cluster levels | the tile's run is OPEN | tile PASS |
-| Cluster LVS wells | `tool:` row: the check reads 9,688 n-wells inside the tiles without the tiles' taps; `make wells` stands in and passes (1,453 tile wells, 3,488 cluster wells) | -- |
-| Flat timing | setup -1.2 ps at SS in func and mbist (`lane_rsp_ready[7]` into a tile clock gate, through a strip hold buffer); hold passes | 0 |
-| Port registers, flat | 13 of 13,670 outside the window at SS, worst 52.6 ps early | 45 ps |
-| Tile port budgets | the cluster uses more than the tile's budget on 5,418 of 10,743 pin budgets at SS, all on inputs (`ing_valid` of tile 3 at 517.2 ps of 300 ps; lane inputs up to 480.7 ps of 400 ps at FF); every output budget holds | the tile's budgets |
-| Tile insertion | 263.3 ps at SS | 200 ps |
-| Clock latency | latest register 587.1 ps at SS | 450 ps |
+| Item | Figure | Limit | Run |
+|---|---|---|---|
+| Cluster setup | -5.3 ps at SS on 4 endpoints (`ing_tdata[4]` into `ingress.skid_beat[4]`, 8 hold buffers on the path) | 0 | release-1.0 |
+| Cluster levels | the cluster has not yet run on a tile that passes | tile PASS | release-1.0 |
+| Cluster LVS wells | `tool:` row: the check reads 9,688 n-wells inside the tiles without the tiles' taps, again with signoff 1.6d; `make wells` stands in and passes (1,453 tile wells, 3,488 cluster wells) | -- | release-1.0 |
+| Flat timing | setup -1.2 ps at SS in func and mbist (`lane_rsp_ready[7]` into a tile clock gate, through a strip hold buffer); hold passes | 0 | release-1.0 |
+| Port registers, flat | 13 of 13,670 outside the window at SS, worst 52.6 ps early | 45 ps | release-1.0 |
+| Tile port budgets | the cluster uses more than the tile's budget on 5,418 of 10,743 pin budgets at SS, all on inputs | the tile's budgets | release-1.0 |
+| Tile insertion | 261.2 ps at SS (80.0 ps of it up to the tree roots, 49 ps in the 88 um wire from the pin) | 200 ps | tile-route-8 |
+| Clock latency | latest register 587.1 ps at SS | 450 ps | release-1.0 |
 
-Since release-1.0 the tile's strap step also tries the rows next to a
-clock buffer (commit 56436a8), for the tile's VSS drop; no flow or sign-off
-has run with it yet, so a new `make signoff` will not repeat release-1.0's
-tile exactly.
+Since release-1.0 the tile's IR drop and port skew are fixed (VSS 0.443%,
+port registers within 23.3 ps of the mean), the egress gates at the south
+edge being fed from a near tree net and the clock buffers moved over
+strap pairs with vias on their rails.
 
 The RTL is frozen at commit a058eca. Since then, an RTL change needs a
 reason from a report, a review or a failing test. The RTL of commit
