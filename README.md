@@ -58,21 +58,22 @@ that synthesis had merged, and gave the spine 24 scan chains, since its
 ## Targets and results
 
 Every figure below comes from release-1.0 (commit 67d565f, `make signoff`
-from a clean checkout), read from its sign-off reports or its own checks.
-Timing is with extracted parasitics.
+from a clean checkout), read from its sign-off reports or its own checks,
+but for those marked (tile-route-8), which come from that tile run's
+sign-off. Timing is with extracted parasitics.
 
 | Target | Limit | Measured in release-1.0 | From |
 |---|---|---|---|
-| Tile setup at SS with 5% OCV | 904.2 ps, WNS >= 0 | +48.8 ps | tile sign-off, slack |
-| Tile hold at FF | >= 0 | +9.4 ps | tile sign-off, slack |
+| Tile setup at SS with 5% OCV | 904.2 ps, WNS >= 0 | +50.0 ps (tile-route-8) | tile sign-off, slack |
+| Tile hold at FF | >= 0 | +9.6 ps (tile-route-8) | tile sign-off, slack |
 | Cluster setup at SS | WNS >= 0 | -5.3 ps on 4 of 19,946 endpoints (`ing_tdata[4]`), with the tile's views | cluster sign-off, slack |
 | Cluster hold at FF | >= 0 | +1.4 ps | cluster sign-off, slack |
 | Flat timing across both levels | met in all modes | hold met in every mode (tile to spine +30.2 ps at SS, +14.9 ps at FF); setup -1.2 ps at SS in func and mbist; shift met | `make flat-timing` |
 | Tile port budgets | the cluster within each tile pin's budget | exceeded on 5,418 of 10,743 pin budgets at SS and 6,404 of 11,328 at FF (func) | `make tile-budgets` |
-| Tile insertion delay | at most 200 ps | 263.3 ps at SS, 209.9 at TT, 185.0 at FF (mean register arrival) | tile sign-off, clocks |
+| Tile insertion delay | at most 200 ps | 261.2 ps at SS, 218.2 at TT, 197.4 at FF (mean register arrival; tile-route-8) | tile sign-off, clocks |
 | Clock latency from `clk` | at most 450 ps to any register | 587.1 ps at SS (tile registers; spine 551.9 ps) | `make targets` |
-| Tile clock slew | at most 60 ps at TT | 39.9 ps | tile sign-off, clocks |
-| Tile port registers | within 45.2 ps of the mean | 59.0 ps at SS on 33 of 1,953 | tile sign-off, clocks |
+| Tile clock slew | at most 60 ps at TT | 42.3 ps (tile-route-8) | tile sign-off, clocks |
+| Tile port registers | within 45.2 ps of the mean | 23.3 ps at SS, none of 1,953 over (tile-route-8) | tile sign-off, clocks |
 | Port registers at the cluster | within 45 ps of the mean | 13 of 13,670 outside at SS (worst 52.6 ps early); none at FF | `make port-arrivals` |
 | Read latency | at most 7 cycles | 6 at the tile and at the cluster pins | benches, workload |
 | Write readable after | at most 5 cycles | 1 | benches, workload |
@@ -91,12 +92,12 @@ Timing is with extracted parasitics.
 | SLVT share | at most 35% of cells | 9.1% (tile), 8.6% (spine), 9.1% (cluster with its tiles) | `make targets` |
 | Scan chains | at most 400 flops | 280 chains of 98 to 324 flops | `make targets` |
 | Hold buffers | under 10% of cell area | 4.82% (tile), 7.77% (spine), 5.13% (cluster with its tiles) | `make targets` |
-| Static IR drop | 1.0% tile, 2.0% cluster, 3% in all | tile VSS 1.211%, VDD 0.752%; cluster 0.84%; 2.05% in all | sign-off ir, `make targets` |
+| Static IR drop | 1.0% tile, 2.0% cluster, 3% in all | tile VDD 0.633%, VSS 0.443% (tile-route-8); cluster 0.84%; 2.05% in all with release-1.0's tile | sign-off ir, `make targets` |
 | Clock slew and port skew at the cluster | 60 ps, 45.2 ps | 51.7 ps, 25.0 ps | cluster sign-off, clocks |
 | DRC | no marker | none in the tile (69 of 342 windows) or the cluster (647 of 3,234 windows) | sign-off drc |
 | Size | about 204,000 placed cells | 414,953 placed cells with the tiles' (8 x 46,309 in the tile, 44,481 in the spine) | sign-off size, `make targets` |
 | Power | -- | tile 194.5 mW at TT on the workload (163.5 mW of it the SRAMs' Liberty); cluster 1,566.5 mW | sign-off power |
-| Sign-off | SIGNOFF PASS on both levels | tile OPEN (ir, clocks); cluster OPEN (lvs `tool:` row, slack, levels) on the run again with `--record`, FAIL inside `make signoff` (see Status) | `make signoff` |
+| Sign-off | SIGNOFF PASS on both levels | tile PASS (tile-route-8); cluster OPEN in release-1.0 (lvs `tool:` row, slack, levels) on the run again with `--record`, FAIL inside `make signoff` (see Status) | `make signoff` |
 
 ## Building
 
