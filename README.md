@@ -10,11 +10,11 @@ ingress and egress, the register ring and the MBIST controller.
 
 ![Cluster after detailed routing](runs/vmc_cluster_routed.png)
 
-The picture shows the cluster of release-1.0 after detailed routing, drawn
-by `flow/scripts/cluster_image.py` from its final database: the eight
+The picture shows the cluster of cluster-route-7 after detailed routing,
+drawn by `flow/scripts/cluster_image.py` from its final database: the eight
 hardened tiles (dark) in two rows of four, the spine between the rows with
 its routed wires, the lane strips along the north and south edges and the
-channels between the tiles. The tile's own picture is
+channels between the tiles. The tile's own picture, of tile-route-8, is
 `runs/vmc_tile_routed.png`.
 
 ## Status
