@@ -21,25 +21,25 @@ channels between the tiles. The tile's own picture, of tile-route-8, is
 
 **The design is not signed off.** `vmc_tile` signs off: tile-route-8
 (`runs/tile-route-8.rst`, the flow of commit e7f5f93 from release-1.0's
-placement) reads SIGNOFF PASS, 29 checks passed, in a run into
-`build/signoff/vmc_tile`. `vmc_cluster` is not yet signed off on that
-tile; its figures below are still those of release-1.0, the run of
-`make signoff` from a clean checkout of commit 67d565f recorded in
-`runs/release-1.0.rst`, whose cluster sign-off read SIGNOFF OPEN (26
-passed; open `lvs`, a `tool:` row, `slack` and `levels`).
+placement) reads SIGNOFF PASS, 29 checks passed. `vmc_cluster`,
+cluster-route-7 (`runs/cluster-route-7.rst`), built on tile-route-8's
+views, read SIGNOFF FAIL: 27 passed; open `lvs` (a `tool:` row) and
+`slack`; `levels` failed only on its own pending row, since the tile's run
+passes on the same GDS; that row is now removed, and the whole run has not
+been repeated without it. Neither run is a `make signoff` from a clean
+checkout; the last such run is release-1.0 (`runs/release-1.0.rst`).
 
 The open items, each with its row in `signoff/pending`:
 
 | Item | Figure | Limit | Run |
 |---|---|---|---|
-| Cluster setup | -5.3 ps at SS on 4 endpoints (`ing_tdata[4]` into `ingress.skid_beat[4]`, 8 hold buffers on the path) | 0 | release-1.0 |
-| Cluster levels | the cluster has not yet run on a tile that passes | tile PASS | release-1.0 |
-| Cluster LVS wells | `tool:` row: the check reads 9,688 n-wells inside the tiles without the tiles' taps, again with signoff 1.6d; `make wells` stands in and passes (1,453 tile wells, 3,488 cluster wells) | -- | release-1.0 |
-| Flat timing | setup -1.2 ps at SS in func and mbist (`lane_rsp_ready[7]` into a tile clock gate, through a strip hold buffer); hold passes | 0 | release-1.0 |
-| Port registers, flat | 13 of 13,670 outside the window at SS, worst 52.6 ps early | 45 ps | release-1.0 |
-| Tile port budgets | the cluster uses more than the tile's budget on 5,418 of 10,743 pin budgets at SS, all on inputs | the tile's budgets | release-1.0 |
+| Cluster hold | -2.7 ps at FF on 1 of 20,219 endpoints (`lane_rsp_ready[0]` into gen_tile[0]); setup passes (+9.3 ps) | 0 | cluster-route-7 |
+| Cluster LVS wells | `tool:` row: the check reads 9,624 n-wells inside the tiles without the tiles' taps; `make wells` stands in and passes (1,453 tile wells, 3,488 cluster wells) | -- | cluster-route-7 |
+| Flat timing | setup -5.9 ps at SS (func, mbist; `lane_rsp_ready[3]` into a tile head gate); hold -6.0 ps at FF (func, mbist) and -3.8 ps (shift) on `lane_rsp_ready[0]` | 0 | both runs |
+| Port registers, flat | 14 of 13,670 outside the window at SS, worst 52.4 ps early; FF passes | 45 ps | both runs |
+| Tile port budgets | the cluster exceeds 5,338 of 10,854 pin budgets at SS and 6,780 of 11,459 at FF, all on inputs | the tile's budgets | both runs |
 | Tile insertion | 261.2 ps at SS (80.0 ps of it up to the tree roots, 49 ps in the 88 um wire from the pin) | 200 ps | tile-route-8 |
-| Clock latency | latest register 587.1 ps at SS | 450 ps | release-1.0 |
+| Clock latency | latest register 587.1 ps at SS; not yet measured on cluster-route-7 | 450 ps | release-1.0 |
 
 Since release-1.0 the tile's IR drop and port skew are fixed (VSS 0.443%,
 port registers within 23.3 ps of the mean), the egress gates at the south
@@ -66,8 +66,8 @@ sign-off. Timing is with extracted parasitics.
 |---|---|---|---|
 | Tile setup at SS with 5% OCV | 904.2 ps, WNS >= 0 | +50.0 ps (tile-route-8) | tile sign-off, slack |
 | Tile hold at FF | >= 0 | +9.6 ps (tile-route-8) | tile sign-off, slack |
-| Cluster setup at SS | WNS >= 0 | -5.3 ps on 4 of 19,946 endpoints (`ing_tdata[4]`), with the tile's views | cluster sign-off, slack |
-| Cluster hold at FF | >= 0 | +1.4 ps | cluster sign-off, slack |
+| Cluster setup at SS | WNS >= 0 | +9.3 ps (cluster-route-7, with tile-route-8's views) | cluster sign-off, slack |
+| Cluster hold at FF | >= 0 | -2.7 ps on 1 endpoint (cluster-route-7) | cluster sign-off, slack |
 | Flat timing across both levels | met in all modes | hold met in every mode (tile to spine +30.2 ps at SS, +14.9 ps at FF); setup -1.2 ps at SS in func and mbist; shift met | `make flat-timing` |
 | Tile port budgets | the cluster within each tile pin's budget | exceeded on 5,418 of 10,743 pin budgets at SS and 6,404 of 11,328 at FF (func) | `make tile-budgets` |
 | Tile insertion delay | at most 200 ps | 261.2 ps at SS, 218.2 at TT, 197.4 at FF (mean register arrival; tile-route-8) | tile sign-off, clocks |
@@ -97,7 +97,7 @@ sign-off. Timing is with extracted parasitics.
 | DRC | no marker | none in the tile (69 of 342 windows) or the cluster (647 of 3,234 windows) | sign-off drc |
 | Size | about 204,000 placed cells | 414,953 placed cells with the tiles' (8 x 46,309 in the tile, 44,481 in the spine) | sign-off size, `make targets` |
 | Power | -- | tile 194.5 mW at TT on the workload (163.5 mW of it the SRAMs' Liberty); cluster 1,566.5 mW | sign-off power |
-| Sign-off | SIGNOFF PASS on both levels | tile PASS (tile-route-8); cluster OPEN in release-1.0 (lvs `tool:` row, slack, levels) on the run again with `--record`, FAIL inside `make signoff` (see Status) | `make signoff` |
+| Sign-off | SIGNOFF PASS on both levels | tile PASS (tile-route-8); cluster FAIL in cluster-route-7 on the stale levels row alone, open lvs `tool:` row and slack (see Status) | `make signoff` |
 
 ## Building
 
