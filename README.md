@@ -59,8 +59,8 @@ that synthesis had merged, and gave the spine 24 scan chains, since its
 
 Every figure below comes from release-1.0 (commit 67d565f, `make signoff`
 from a clean checkout), read from its sign-off reports or its own checks,
-but for those marked (tile-route-8), which come from that tile run's
-sign-off. Timing is with extracted parasitics.
+but for those marked with another run (tile-route-8, cluster-route-7),
+which come from that run's sign-off. Timing is with extracted parasitics.
 
 | Target | Limit | Measured in release-1.0 | From |
 |---|---|---|---|
