@@ -138,7 +138,7 @@ drc          no marker, 647 of 3,234         no marker, 647 of 3,234 windows
 
 Run on the final databases of tile-route-8 and this run with ``make -k -j 3
 flat-timing port-arrivals tile-budgets four-state scan-shift wells``, beside
-the sign-off. ``make targets`` TARGETSTEXT The bad-input cases and
+the sign-off. ``make targets`` ran after the sign-off: it fails the tile insertion (261.2 ps at SS against 200 ps) and the cluster latency (latest register 587.4 ps at SS, spine 581.0 ps, against 450 ps), and passes the rest, among them the IR sum (tile 0.63%, cluster 0.69%, 1.32% in all) and the hold buffers (spine 8.27%, tile 4.38%, both levels 4.80%; release-1.0: spine 7.77%). The bad-input cases and
 ``make views`` were not run again in this session; their last runs are
 release-1.0's.
 

@@ -39,7 +39,7 @@ The open items, each with its row in `signoff/pending`:
 | Port registers, flat | 14 of 13,670 outside the window at SS, worst 52.4 ps early; FF passes | 45 ps | both runs |
 | Tile port budgets | the cluster exceeds 5,338 of 10,854 pin budgets at SS and 6,780 of 11,459 at FF, all on inputs | the tile's budgets | both runs |
 | Tile insertion | 261.2 ps at SS (80.0 ps of it up to the tree roots, 49 ps in the 88 um wire from the pin) | 200 ps | tile-route-8 |
-| Clock latency | latest register 587.1 ps at SS; not yet measured on cluster-route-7 | 450 ps | release-1.0 |
+| Clock latency | latest register 587.4 ps at SS (spine 581.0 ps) | 450 ps | cluster-route-7 |
 
 Since release-1.0 the tile's IR drop and port skew are fixed (VSS 0.443%,
 port registers within 23.3 ps of the mean), the egress gates at the south
