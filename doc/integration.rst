@@ -379,8 +379,9 @@ the three SPEF files of a level carry the same extraction.
 11. Open items
 ==============
 
-The design is not signed off. In release-1.0 the tile's whole sign-off run
-is OPEN and the cluster's is not PASS, and the open items are given in the
+The design is not signed off. The tile's whole sign-off run of
+tile-route-8 reads SIGNOFF PASS; the cluster's run of cluster-route-7 on
+that tile's views is not PASS, and the open items are given in the
 following table. Timing figures are sign-off's or the flat run's, with
 extracted parasitics. The project's own wells check finds every well at a
 tap of its own level, so the LVS item stands as a tool row.
@@ -388,33 +389,21 @@ tap of its own level, so the LVS item stands as a tool row.
 =====================  ==================================================  ==========  ===============
 Item                   Figure                                              Limit       Run
 =====================  ==================================================  ==========  ===============
-Tile drop              VSS 1.211% at one clock buffer in an SRAM           1.0%        release-1.0
-                       channel row whose strap has no via on its rail;
-                       VDD 0.752%
-Tile port registers    33 of 1,953 up to 59.0 ps from the mean at SS,      45.2 ps     release-1.0
-                       egress registers behind a raised clock gate fed
-                       over 135 um
-Tile insertion         263.3 ps at SS                                      200 ps      release-1.0
-Levels                 the tile's whole run is OPEN                        PASS        release-1.0
-Cluster latency        latest register 587.1 ps at SS, spine 551.9 ps      450 ps      release-1.0
-Cluster slack          setup -5.3 ps at SS on 4 of 19,946 endpoints,       0           release-1.0
-                       worst ``ing_tdata[4]``, through 8 hold buffers
-Cluster LVS wells      9,688 n-wells read without a tap, all inside the    tool row    release-1.0
+Cluster hold           -2.7 ps at FF on 1 of 20,219 endpoints,             0           cluster-route-7
+                       ``lane_rsp_ready[0]`` into gen_tile[0]
+Cluster LVS wells      9,624 n-wells read without a tap, all inside the    tool row    cluster-route-7
                        tiles, whose taps the check does not look into
-Flat timing            setup -1.2 ps at SS in func and mbist,              0           release-1.0
-                       ``lane_rsp_ready[7]`` into a tile clock gate
-                       through a strip hold buffer; hold passes
-Port registers, flat   13 of 13,670 outside 45 ps of the mean at SS,       45 ps       release-1.0
-                       worst 52.6 ps early
-Tile port budgets      the cluster exceeds 5,418 of 10,743 tile pin        budgets     release-1.0
-                       budgets at SS and 6,404 of 11,328 at FF in func:    of the
-                       inputs arrive late (``ing_valid`` of tile 3 at      tile
-                       517.2 ps against 300 ps at SS, lane inputs up to
-                       480.7 ps against 400 ps at FF, behind hold
-                       buffers), and at FF inputs change up to 18.1 ps
-                       before the tile's mean, whose registers stand
-                       later than the spine's there; every output
-                       budget holds
+Flat timing            setup -5.9 ps at SS in func and mbist               0           both runs
+                       (``lane_rsp_ready[3]`` into a tile head gate);
+                       hold -6.0 ps at FF (func, mbist) and -3.8 ps
+                       (shift) on ``lane_rsp_ready[0]``
+Port registers, flat   14 of 13,670 outside 45 ps of the mean at SS,       45 ps       both runs
+                       worst 52.4 ps early
+Tile port budgets      the cluster exceeds 5,338 of 10,854 tile pin        budgets     both runs
+                       budgets at SS and 6,780 of 11,459 at FF in func,    of the
+                       all on inputs; every output budget holds            tile
+Tile insertion         261.2 ps at SS                                      200 ps      tile-route-8
+Cluster latency        latest register 587.4 ps at SS, spine 581.0 ps      450 ps      cluster-route-7
 =====================  ==================================================  ==========  ===============
 
 The cluster's DRC deck ran on 647 of its 3,234 windows and the tile's on 69
