@@ -29,6 +29,9 @@ set block [ord::get_db_block]
 # session that then routed again, the router found the wires of 1,200 nets
 # broken after it and stopped with a crash (tile-route-6).
 set spef $::env(RESULTS_DIR)/5_2_route_eco.spef
+if {[info exists ::env(ECO_SPEF)]} {
+  set spef $::env(RESULTS_DIR)/$::env(ECO_SPEF)
+}
 if {$::env(ECO_STEP) eq "extract"} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -81,6 +84,7 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
+if {$::env(ECO_STEP) eq "repair"} {
 # Extracted, three 150 um egress buses of the cluster reached 322 to 344 ps
 # of slew against the 320 ps limit, where global routing had estimated
 # them under the repair's 256 ps target: coupling to the neighbouring bits
@@ -96,6 +100,66 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_gate_cloning \
   -repair_tns $::env(TNS_END_PERCENT) -verbose
 eco_report "Repaired, changed nets estimated"
+}
+
+# ============================================================================
+# Hold mend
+# ============================================================================
+
+# The repair can leave an endpoint short (RSZ-0064): the cluster's stopped
+# 1.7 ps under on lane_rsp_ready[0] into gen_tile[0] with 45 ps of setup
+# slack on that path, and sign-off read -2.7 ps at FF (cluster-route-7).
+# A round of its own (ECO_STEP mend) puts delay buffers beside the driver
+# of each endpoint still under zero, one at a time, until the endpoint has
+# the hold margin, and takes a buffer out again where the setup margin
+# would go. Beside a port buffer, they join its strip's group. At the tile
+# pin itself the legalizer found no site (DPL-0036).
+if {$::env(ECO_STEP) eq "mend"} {
+  set mend_cell [lindex [get_lib_cells $::env(ECO_MEND_BUFFER)] 0]
+  set mended 0
+  set short {}
+  foreach path_end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 \
+                      -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    lappend short [get_full_name [$path_end pin]]
+  }
+  utl::info FLW 946 "[llength $short] endpoints under zero hold slack"
+  foreach pin_name [lsort -unique $short] {
+    set pin [get_pins $pin_name]
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] == 1} {
+      set box [[[sta::sta_to_db_pin $driver] getInst] getBBox]
+    } else {
+      set box [[sta::sta_to_db_pin $pin] getBBox]
+    }
+    set location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+                       [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+    set first [get_property $pin slack_min]
+    set count 0
+    while {$count < $::env(ECO_MEND_LIMIT) && [get_property $pin slack_min] < $::env(HOLD_SLACK_MARGIN)} {
+      set hold [get_property $pin slack_min]
+      # insert_buffer appends a number to the names that it is given.
+      set name hold_mend_${mended}_
+      insert_buffer -buffer_cell $mend_cell -load_pins $pin -location $location \
+        -buffer_name $name -net_name ${name}net
+      set setup [get_property $pin slack_max]
+      if {$setup < $::env(SETUP_SLACK_MARGIN)} {
+        set buffer [get_cells $name*]
+        if {[llength $buffer] != 1} {
+          utl::error FLW 950 "mend buffer $name not found"
+        }
+        remove_buffers $buffer
+        utl::warn FLW 947 [format "%s: setup %.1f ps with one more buffer, left at hold %.1f ps" \
+          $pin_name $setup $hold]
+        break
+      }
+      incr mended
+      incr count
+    }
+    utl::info FLW 948 [format "%s: hold %.1f ps to %.1f ps with %d buffers" $pin_name $first \
+      [get_property $pin slack_min] $count]
+  }
+  eco_report "Mended, new nets estimated"
+}
 
 # Only new and resized cells move in legalization.
 set locked {}
