@@ -369,6 +369,18 @@ SDC of func, mbist and shift  ``vmc_tile_func.sdc``, ``vmc_tile_mbist.sdc``,
                               ``vmc_tile_shift.sdc``
 ============================  ============================================================
 
+The Liberty views carry no on-chip variation of the tile's own paths.
+OpenSTA's ``write_timing_model`` ignores ``set_timing_derate``: the slow
+and fast views of tile-route-8, written again with the tile's 5% derates
+in their constraints, are the same files byte for byte. A top that times
+the tile on its views derates the clock-to-output arcs as whole cell arcs,
+which matches flat timing, but reads the setup and hold checks at the
+tile's inputs without the derate on the tile's internal data and clock
+paths. On ``lane_rsp_ready[3]`` of cluster-route-8 the views read +12.8 ps
+of setup at SS where flat timing reads -5.3 ps. Flat timing of the top
+with the tile's netlist and parasitics is the reference for the tile's
+inputs.
+
 The cluster's views stand in ``build/views/cluster/`` under the same names
 with ``vmc_cluster`` in place of ``vmc_tile`` (``vmc_cluster.gds`` to
 ``vmc_cluster_shift.sdc``). The cluster's GDS holds the tiles' GDS merged
@@ -380,30 +392,29 @@ the three SPEF files of a level carry the same extraction.
 ==============
 
 The design is not signed off. The tile's whole sign-off run of
-tile-route-8 reads SIGNOFF PASS; the cluster's run of cluster-route-7 on
-that tile's views is not PASS, and the open items are given in the
-following table. Timing figures are sign-off's or the flat run's, with
-extracted parasitics. The project's own wells check finds every well at a
-tap of its own level, so the LVS item stands as a tool row.
+tile-route-8 reads SIGNOFF PASS, and the cluster's run of cluster-route-8
+on that tile's views reads SIGNOFF OPEN, on the LVS wells item alone. The
+open items are given in the following table. Timing figures are sign-off's
+or the flat run's, with extracted parasitics. The project's own wells
+check finds every well at a tap of its own level, so the LVS item stands
+as a tool row.
 
 =====================  ==================================================  ==========  ===============
 Item                   Figure                                              Limit       Run
 =====================  ==================================================  ==========  ===============
-Cluster hold           -2.7 ps at FF on 1 of 20,219 endpoints,             0           cluster-route-7
-                       ``lane_rsp_ready[0]`` into gen_tile[0]
-Cluster LVS wells      9,624 n-wells read without a tap, all inside the    tool row    cluster-route-7
+Cluster LVS wells      9,624 n-wells read without a tap, all inside the    tool row    cluster-route-8
                        tiles, whose taps the check does not look into
-Flat timing            setup -5.9 ps at SS in func and mbist               0           both runs
-                       (``lane_rsp_ready[3]`` into a tile head gate);
-                       hold -6.0 ps at FF (func, mbist) and -3.8 ps
-                       (shift) on ``lane_rsp_ready[0]``
+Flat timing            setup -5.3 ps at SS in func and mbist               0           both runs
+                       (``lane_rsp_ready[3]`` into a tile head gate,
+                       +12.8 ps on the views, section 10); hold passes
+                       in every mode
 Port registers, flat   14 of 13,670 outside 45 ps of the mean at SS,       45 ps       both runs
                        worst 52.4 ps early
-Tile port budgets      the cluster exceeds 5,338 of 10,854 tile pin        budgets     both runs
-                       budgets at SS and 6,780 of 11,459 at FF in func,    of the
+Tile port budgets      the cluster exceeds 5,341 of 10,851 tile pin        budgets     both runs
+                       budgets at SS and 6,559 of 11,464 at FF in func,    of the
                        all on inputs; every output budget holds            tile
 Tile insertion         261.2 ps at SS                                      200 ps      tile-route-8
-Cluster latency        latest register 587.4 ps at SS, spine 581.0 ps      450 ps      cluster-route-7
+Cluster latency        latest register 587.7 ps at SS, spine 580.2 ps      450 ps      cluster-route-8
 =====================  ==================================================  ==========  ===============
 
 The cluster's DRC deck ran on 647 of its 3,234 windows and the tile's on 69

@@ -50,6 +50,7 @@ release-1.0 cluster    f18819a    sign-off      -5.3      -11.2     +1.4      0 
 tile-route-8           f18819a    sign-off      +50.0     0         +9.6      0         0         18,453
 tile-route-9           f18819a    detail route  +51.9     0         -3.6      0         18,204    --
 cluster-route-7        f18819a    sign-off      +9.3      0         -2.7      0         0         267,583
+cluster-route-8        f18819a    sign-off      +9.8      0         +2.1      0         0         --
 =====================  =========  ============  ========  ========  ========  ========  ========  ============
 
 The area column gives the placed design area (cells, taps and SRAMs) where

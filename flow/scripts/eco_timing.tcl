@@ -74,6 +74,70 @@ proc eco_report {label} {
 eco_report "Extracted, before repair"
 
 # ============================================================================
+# Hold mend
+# ============================================================================
+
+# The repair can leave an endpoint short (RSZ-0064): the cluster's stopped
+# 1.7 ps under on lane_rsp_ready[0] into gen_tile[0] with 45 ps of setup
+# slack on that path, and sign-off read -2.7 ps at FF (cluster-route-7).
+# A round of its own (ECO_STEP mend) gives each endpoint still under zero
+# delay buffers beside its driver, as many as bring it to the hold margin
+# while its setup slack stays above the setup margin. Beside a port buffer
+# they join its strip's group; at the tile pin itself the legalizer found
+# no site (DPL-0036). The count is found by trial before the incremental
+# global route starts, since a buffer taken out again inside it left its
+# neighbour's new net without a global route.
+set mend_plan {}
+if {$::env(ECO_STEP) eq "mend"} {
+  set mend_cell [lindex [get_lib_cells $::env(ECO_MEND_BUFFER)] 0]
+  set short {}
+  foreach path_end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 \
+                      -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    lappend short [get_full_name [$path_end pin]]
+  }
+  utl::info FLW 946 "[llength $short] endpoints under zero hold slack"
+  set trial 0
+  foreach pin_name [lsort -unique $short] {
+    set pin [get_pins $pin_name]
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] == 1} {
+      set box [[[sta::sta_to_db_pin $driver] getInst] getBBox]
+    } else {
+      set box [[sta::sta_to_db_pin $pin] getBBox]
+    }
+    set location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+                       [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+    set first [get_property $pin slack_min]
+    set trials {}
+    while {[llength $trials] < $::env(ECO_MEND_LIMIT) && [get_property $pin slack_min] < $::env(HOLD_SLACK_MARGIN)} {
+      set hold [get_property $pin slack_min]
+      # insert_buffer appends a number to the names that it is given.
+      insert_buffer -buffer_cell $mend_cell -load_pins $pin -location $location \
+        -buffer_name hold_trial_${trial}_ -net_name hold_trial_${trial}_net
+      set buffer [get_cells hold_trial_${trial}_*]
+      if {[llength $buffer] != 1} {
+        utl::error FLW 950 "trial buffer hold_trial_${trial}_ not found"
+      }
+      lappend trials $buffer
+      incr trial
+      set setup [get_property $pin slack_max]
+      if {$setup < $::env(SETUP_SLACK_MARGIN)} {
+        remove_buffers [lindex $trials end]
+        set trials [lrange $trials 0 end-1]
+        utl::warn FLW 947 [format "%s: setup %.1f ps with one more buffer, left at hold %.1f ps" \
+          $pin_name $setup $hold]
+        break
+      }
+    }
+    set planned [get_property $pin slack_min]
+    foreach buffer [lreverse $trials] {
+      remove_buffers $buffer
+    }
+    dict set mend_plan $pin_name [list $location [llength $trials] $first $planned]
+  }
+}
+
+# ============================================================================
 # Repair
 # ============================================================================
 
@@ -102,61 +166,18 @@ repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_gate_cloning
 eco_report "Repaired, changed nets estimated"
 }
 
-# ============================================================================
-# Hold mend
-# ============================================================================
-
-# The repair can leave an endpoint short (RSZ-0064): the cluster's stopped
-# 1.7 ps under on lane_rsp_ready[0] into gen_tile[0] with 45 ps of setup
-# slack on that path, and sign-off read -2.7 ps at FF (cluster-route-7).
-# A round of its own (ECO_STEP mend) puts delay buffers beside the driver
-# of each endpoint still under zero, one at a time, until the endpoint has
-# the hold margin, and takes a buffer out again where the setup margin
-# would go. Beside a port buffer, they join its strip's group. At the tile
-# pin itself the legalizer found no site (DPL-0036).
 if {$::env(ECO_STEP) eq "mend"} {
-  set mend_cell [lindex [get_lib_cells $::env(ECO_MEND_BUFFER)] 0]
   set mended 0
-  set short {}
-  foreach path_end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 \
-                      -endpoint_path_count 1 -unique_paths_to_endpoint] {
-    lappend short [get_full_name [$path_end pin]]
-  }
-  utl::info FLW 946 "[llength $short] endpoints under zero hold slack"
-  foreach pin_name [lsort -unique $short] {
+  dict for {pin_name entry} $mend_plan {
+    lassign $entry location count first planned
     set pin [get_pins $pin_name]
-    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-    if {[llength $driver] == 1} {
-      set box [[[sta::sta_to_db_pin $driver] getInst] getBBox]
-    } else {
-      set box [[sta::sta_to_db_pin $pin] getBBox]
-    }
-    set location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
-                       [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
-    set first [get_property $pin slack_min]
-    set count 0
-    while {$count < $::env(ECO_MEND_LIMIT) && [get_property $pin slack_min] < $::env(HOLD_SLACK_MARGIN)} {
-      set hold [get_property $pin slack_min]
-      # insert_buffer appends a number to the names that it is given.
-      set name hold_mend_${mended}_
+    for {set index 0} {$index < $count} {incr index} {
       insert_buffer -buffer_cell $mend_cell -load_pins $pin -location $location \
-        -buffer_name $name -net_name ${name}net
-      set setup [get_property $pin slack_max]
-      if {$setup < $::env(SETUP_SLACK_MARGIN)} {
-        set buffer [get_cells $name*]
-        if {[llength $buffer] != 1} {
-          utl::error FLW 950 "mend buffer $name not found"
-        }
-        remove_buffers $buffer
-        utl::warn FLW 947 [format "%s: setup %.1f ps with one more buffer, left at hold %.1f ps" \
-          $pin_name $setup $hold]
-        break
-      }
+        -buffer_name hold_mend_${mended}_ -net_name hold_mend_${mended}_net
       incr mended
-      incr count
     }
-    utl::info FLW 948 [format "%s: hold %.1f ps to %.1f ps with %d buffers" $pin_name $first \
-      [get_property $pin slack_min] $count]
+    utl::info FLW 948 [format "%s: hold %.1f ps to %.1f ps with %d buffers (%.1f ps by trial)" \
+      $pin_name $first [get_property $pin slack_min] $count $planned]
   }
   eco_report "Mended, new nets estimated"
 }
@@ -283,6 +304,18 @@ foreach inst [$block getInsts] {
 utl::info FLW 941 "$added cells added, [dict size $changed] nets to route again"
 
 global_route -end_incremental
+
+# A net whose wire is gone needs a global route for the router, which
+# otherwise leaves it open without a word.
+set unguided {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {[llength [$net getGuides]] == 0} { lappend unguided [$net getName] }
+}
+if {[llength $unguided]} {
+  utl::error FLW 951 "[llength $unguided] nets without wire or global route: [lrange $unguided 0 9]"
+}
 
 set arguments {}
 append_env_var arguments dbProcessNode -db_process_node 1
