@@ -124,7 +124,10 @@ the item stays a ``tool:`` row with ``make wells`` standing in.
 Run on the final databases of tile-route-8 and this run with ``make -k -j 3
 flat-timing port-arrivals tile-budgets wells scan-shift four-state``,
 beside the sign-off. ``make views`` wrote and read back both levels' views,
-and ``make -k -j 2 views-cases own-checks-cases`` ran their bad inputs.
+and ``make -k -j 2 views-cases own-checks-cases`` ran their bad inputs:
+the two four-state and two scan-shift cases, the three targets cases,
+the wells case, the three flat timing cases, the arrivals case and the
+budgets case were all caught.
 
 ======================  ==========================  ==========================
 Check                   cluster-route-7             cluster-route-8
@@ -149,6 +152,8 @@ tile budgets            5,338 of 10,854 at SS,      5,341 of 10,851 at SS,
                         6,780 of 11,459 at FF       6,559 of 11,464 at FF
 views                   not run                     written and read back;
                                                     three bad inputs caught
+bad inputs of the own   not run                     every one caught
+checks
 ======================  ==========================  ==========================
 
 The flat setup miss is on the path that the cluster's own timing reads at
