@@ -22,6 +22,8 @@ write_timing_model -library_name vmc_tile_$view_corner -cell_name vmc_tile $::en
 if {$view_corner eq "slow"} {
   source $::env(TILE_ROOT)/flow/scripts/tile_supply_pins.tcl
   write_abstract_lef -bloat_occupied_layers $::env(TILE_VIEWS)/vmc_tile.lef
+}
+if {$view_corner in {slow fast}} {
   source $::env(TILE_ROOT)/flow/scripts/tile_insertion.tcl
 }
 utl::info FLW 972 "tile views of the $view_corner corner written"
