@@ -129,6 +129,9 @@ export POST_CTS_TCL           = $(CLUSTER_SCRIPTS)/cluster_post_cts.tcl
 # by hand (168 ps from the provisional views) left the routed tile's
 # registers 120 ps late against the spine (cluster-route-3).
 export CLUSTER_TILE_INSERTION = $(shell cat $(TILE_VIEWS)/vmc_tile_insertion.txt 2>/dev/null)
+# The same at the fast corner, written by the session that writes the fast
+# view, so that the tree can be balanced at both corners.
+export CLUSTER_TILE_INSERTION_FAST = $(shell cat $(TILE_VIEWS)/vmc_tile_insertion_fast.txt 2>/dev/null)
 
 # Repair after global routing converges on this tree (cluster-cts-3: 97
 # setup endpoints and 278 hold buffers), so it stays on.

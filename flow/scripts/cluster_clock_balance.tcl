@@ -124,28 +124,107 @@ set insertion $::env(CLUSTER_TILE_INSERTION)
 if {![string is double -strict $insertion] || $insertion <= 0} {
   utl::error FLW 979 "The tile's insertion delay reads '$insertion'; its views hold no vmc_tile_insertion.txt."
 }
-utl::info FLW 978 "Tile clk pins due $insertion ps ahead of the spine's registers."
+set insertion_fast $::env(CLUSTER_TILE_INSERTION_FAST)
+if {![string is double -strict $insertion_fast] || $insertion_fast <= 0} {
+  utl::error FLW 955 "The tile's fast-corner insertion delay reads '$insertion_fast'; its views hold no vmc_tile_insertion_fast.txt."
+}
+utl::info FLW 978 "Tile clk pins due $insertion ps ahead of the spine's registers at the slow corner, $insertion_fast ps at the fast."
 estimate_parasitics -placement
-set spine  [mean_arrival $spine_flops slow]
-set latest [tcl::mathfunc::max {*}[lmap {net pins} $columns { mean_arrival $pins slow }]]
-# The root's delay is made of the tree's own BUFx24, about 26 ps a stage,
-# up to half a stage short of the target, and BUFx2 delay buffers finish
-# it. Of BUFx2 alone, four there took 63 ps at SS and 37 ps at FF (0.59),
-# while the tile clk pins arrive at 0.76 of their SS time at FF (326.7 and
-# 247.2 ps, release-1.0), so the spine fell early against the tiles at FF
-# and the lane inputs took hold buffers. A BUFx24 stage keeps about 0.7.
-# Tried on release-1.0's placement and views: two BUFx24 and one BUFx2 took
-# 61.1 ps at SS, and the spine's mean moved from 551.3 to 549.0 ps at SS
-# and from 390.7 to 392.5 ps at FF, 4 ps of the gap to the tiles at FF.
-if {$latest > $spine - $insertion} {
+set spine      [mean_arrival $spine_flops slow]
+set spine_fast [mean_arrival $spine_flops fast]
+set latest -1.0
+dict for {net pins} $columns {
+  set mean [mean_arrival $pins slow]
+  if {$mean > $latest} {
+    set latest $mean
+    set latest_pins $pins
+  }
+}
+set latest_fast [mean_arrival $latest_pins fast]
+
+# The root's delay. The tile's registers reach the fast corner at about
+# 0.77 of their slow time, since about a quarter of their path is wire: the
+# tile's 88 um port net alone takes 46.4 ps at SS and 47.7 ps at FF
+# (tile-route-8). Delay buffers keep only 0.6 to 0.7 of their SS delay at
+# FF: with BUFx24 and BUFx2 at the root alone, the spine was balanced at SS
+# and fell about 20 ps early at FF (cluster-cts-4), and the lane inputs took
+# thousands of hold buffers. So the root's delay is split: a detour of wire,
+# which keeps its delay at FF, takes the part that the fast corner needs
+# beyond what buffers give, and buffers finish at SS. The detour is one
+# BUFx24 ahead of the root, placed along the spine, so that the trunk's end
+# reaches it and it reaches the root over wires of the same length; the
+# length is sized over a few rounds of the estimate. Two buffers in series,
+# 60 um apart, kept only 0.74 of their 67.7 ps at FF (cluster-cts-6).
+set need      [expr {$latest + $insertion - $spine}]
+set need_fast [expr {$latest_fast + $insertion_fast - $spine_fast}]
+utl::info FLW 956 [format "Spine root: the tiles' registers need %.1f ps more at SS and %.1f ps at FF" $need $need_fast]
+if {$need > 0} {
   set root [[$block findInst clk_spine_root] findITerm A]
   set root_group [dict create root [list [list $root] $spine_flops]]
-  pad_groups $root_group [expr {$latest + $insertion - 13.0}] "Spine root" BUFx24_ASAP7_75t_SL 26.0
+  # The detour takes the whole need at SS when the fast corner needs about
+  # as much, since buffers would leave the spine early there; the rest, if
+  # any, goes to buffers. Measured in the estimate, the detour keeps about
+  # 0.8 of its SS delay at FF, buffers 0.6 to 0.7.
+  set wire_ratio   0.80
+  set buffer_ratio 0.66
+  set detour [expr {min($need, ($need_fast - $buffer_ratio * $need) / ($wire_ratio - $buffer_ratio))}]
+  if {$detour >= 20.0} {
+    set root_pin [sta::find_pin "clk_spine_root/A"]
+    set dbu [$block getDbUnitsPerMicron]
+    lassign [$root getAvgXY] found x0 y0
+    insert_buffer -buffer_cell BUFx24_ASAP7_75t_SL -load_pins [list $root_pin] \
+      -buffer_name clk_detour -net_name clk_detour \
+      -location [list [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}]]
+    # insert_buffer appends a number to the name that it is given
+    foreach inst [$block getInsts] {
+      if {[regexp {^clk_detour\d*$} [$inst getName]]} { set far $inst }
+    }
+    if {![info exists far]} {
+      utl::error FLW 959 "The spine root's detour buffer was not found after its insertion."
+    }
+    lassign [$far getLocation] x0 y0
+    set core [$block getCoreArea]
+    # Along the spine toward the wider side of the core
+    set room_east [expr {([$core xMax] - $x0) / double($dbu)}]
+    set room_west [expr {($x0 - [$core xMin]) / double($dbu)}]
+    set direction [expr {$room_east >= $room_west ? 1 : -1}]
+    set room      [expr {max($room_east, $room_west) - 10.0}]
+    # The trunk's end feeds the tile columns too, so the columns' time is
+    # read again in every round.
+    set length 80.0
+    for {set round 0} {$round < 6} {incr round} {
+      $far setLocation [expr {$x0 + $direction * int($length * $dbu)}] $y0
+      estimate_parasitics -placement
+      set now        [mean_arrival $spine_flops slow]
+      set added      [expr {$now - $spine}]
+      set added_fast [expr {[mean_arrival $spine_flops fast] - $spine_fast}]
+      set latest_now [tcl::mathfunc::max {*}[lmap {net pins} $columns { mean_arrival $pins slow }]]
+      set aim [expr {$detour + $latest_now - $latest}]
+      utl::info FLW 957 [format "Spine root detour, round %d: %.1f um, %.1f ps at SS (aim %.1f) and %.1f ps at FF" \
+        $round $length $added $aim $added_fast]
+      if {abs($added - $aim) <= 3.0} break
+      # Wire delay grows about as the square of the length
+      set length [expr {min($room, max(10.0, $length * sqrt(max(0.1, $aim / max(1.0, $added)))))}]
+    }
+  }
+  estimate_parasitics -placement
+  set now [mean_arrival $spine_flops slow]
+  set latest [tcl::mathfunc::max {*}[lmap {net pins} $columns { mean_arrival $pins slow }]]
+  if {$latest + $insertion - $now > 13.0} {
+    pad_groups $root_group [expr {$latest + $insertion - 13.0}] "Spine root" BUFx24_ASAP7_75t_SL 26.0
+  }
   pad_groups $root_group [expr {$latest + $insertion}] "Spine root, finish"
   estimate_parasitics -placement
   set spine [mean_arrival $spine_flops slow]
+  set spine_fast [mean_arrival $spine_flops fast]
 }
 # A column's delay drives the clk pins of two tiles. One BUFx2 there took
 # 122 ps in place of about 15, so the columns take the tree's own buffer,
 # about 26 ps a stage.
 pad_groups $tile_columns [expr {$spine - $insertion}] "Tile columns" BUFx24_ASAP7_75t_SL 26.0
+
+estimate_parasitics -placement
+set spine_fast  [mean_arrival $spine_flops fast]
+set column_fast [lmap {net pins} $columns { expr {[mean_arrival $pins fast] + $insertion_fast} }]
+utl::info FLW 958 [format "Tile registers against the spine's mean at FF: %+.1f to %+.1f ps (spine %.1f ps)" \
+  [expr {[tcl::mathfunc::min {*}$column_fast] - $spine_fast}] [expr {[tcl::mathfunc::max {*}$column_fast] - $spine_fast}] $spine_fast]
