@@ -56,6 +56,7 @@ tile-route-10          f18819a    detail route  --        --        --        0 
 cluster-route-9        f18819a    sign-off      +10.3     0         +1.4      0         0         --
 tile-route-11          f18819a    detail route  --        --        --        0         0         --
 cluster-cts-5          f18819a    global route  +10.1     0         +10.0     0         --        --
+cluster-cts-6          f18819a    global route  +11.3     0         +9.5      0         --        --
 =====================  =========  ============  ========  ========  ========  ========  ========  ============
 
 The area column gives the placed design area (cells, taps and SRAMs) where
