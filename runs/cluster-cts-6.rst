@@ -95,7 +95,37 @@ the spine about 30 ps after the tiles at SS.
 5. Decision
 ===========
 
-Version (c) is in the flow (commit 5b78809) and was taken by the release
-run that started the same morning, before its cluster flow reached the
-tree. Whether it routes clean and what flat timing reads on it is in that
-run's record.
+Version (c) is in the flow (commit 5b78809) and was taken by release-1.1,
+which started the same morning, before its cluster flow reached the tree;
+its tree and global route gave the figures of (c) to the digit.
+
+6. Extracted, in release-1.1
+============================
+
+The release's routed database before its ECO stage, read with the ECO
+stage's extraction (``5_2_route_eco.spef``) by the flow's clock report
+(``report_clock_branches``), against the tree step's estimate of the same
+tree:
+
+=============================  ==================  ==================
+Figure (ps)                    Tree step estimate  Extracted, routed
+=============================  ==================  ==================
+Spine's mean, SS / FF          560.7 / 411.9       533.9 / 379.4
+Tile clk pins' mean, SS / FF   310.0 / 231.7       290.4 / 211.8
+Tile registers against the     +0.4 / +12.5        +7.6 / +25.1
+spine (views' insertion added)
+=============================  ==================  ==================
+
+The detour itself holds in the extraction: from the trunk's last buffer to
+the root it takes 66.6 ps at SS and 53.8 ps at FF (0.81), 98 um on M4 out
+and 77 um on M6 and 22 um on M4 back. But the routed spine comes 26.8 ps
+(SS) and 32.5 ps (FF) sooner than the estimate, and the tile pins only
+19.6 and 19.9 ps sooner, so that the tiles stand 25.1 ps after the spine at
+FF once routed. The ECO stage then found 2,703 hold endpoints (735 in
+cluster-route-9) and inserted 2,668 hold buffers (576), of which 2,234
+went into the lane strips: the tree and global route had saved 3,650, so
+the release carries about 1,560 fewer hold buffers than cluster-route-9.
+The estimate's clock wires (M5 at 19 ohm/um) are slower than the routed
+ones, and more so on the spine, whose delay is more wire; a balance on the
+extracted database, in the ECO stage, is the next step, though no delay
+of buffers and wire keeps more than about 0.81 of itself at FF.
