@@ -21,8 +21,9 @@ cluster's buffers on the lane ports sit in a strip of rows along the north
 and south edges, so each core must stand against the lane edge of its tile.
 
 The main figures are given in the following table. A figure marked with a
-run was measured in that run; release-1.0 is the run of ``make signoff``
-from a clean checkout that the project's run records describe.
+run was measured in that run; release-1.0 and release-1.1 are the runs of
+``make signoff`` from a clean checkout that the project's run records
+describe (the outline, pins and tile places are the same in both).
 
 ==============================  ===============================================  ===============
 Item                            Value                                            Run
@@ -37,7 +38,7 @@ Tile                            179.28 x 181.71 um, 32,577 um2                  
 Tile pitch, channels            189.216 um, 9.936 um                             release-1.0
 Spine, lane strips              39.69 um, 6.21 um                                release-1.0
 Signal pins                     9,562                                            release-1.0
-Placed cells                    414,953 with the tiles, 44,481 in the spine      release-1.0
+Placed cells                    410,242 with the tiles, 43,442 in the spine      release-1.1
 MBIST run                       5,151 cycles, 256 SRAMs, none failing            release-1.0
 ==============================  ===============================================  ===============
 
@@ -129,12 +130,12 @@ sign-off measured.
 =================================  ==========  ==============================  ===============
 Item                               Limit       Measured                        Run
 =================================  ==========  ==============================  ===============
-Drop in the tile grid              1.0%        VDD 0.633%, VSS 0.443%          tile-route-8
-Drop in the cluster grid           2.0%        VDD 0.674%, VSS 0.838%          release-1.0
-Drop of both levels, worst rails   3%          2.05%                           release-1.0
+Drop in the tile grid              1.0%        VDD 0.633%, VSS 0.443%          release-1.1
+Drop in the cluster grid           2.0%        VDD 0.691%, VSS 0.634%          release-1.1
+Drop of both levels, worst rails   3%          1.32%                           release-1.1
 Tile power                         --          194.5 mW, of which 163.5 mW     release-1.0
                                                the SRAMs' Liberty
-Cluster power                      --          1,566.5 mW                      release-1.0
+Cluster power                      --          1,565.5 mW                      release-1.1
 =================================  ==========  ==============================  ===============
 
 4. Clocks
@@ -158,10 +159,10 @@ table, as sign-off's clocks check reads it with extracted parasitics.
 ============  ===================  ========  ========  ========  ===============
 Clock         Level                SS        TT        FF        Run
 ============  ===================  ========  ========  ========  ===============
-``clk``       cluster              524.0 ps  422.6 ps  369.2 ps  release-1.0
-``ring_clk``  cluster              324.5 ps  248.1 ps  210.6 ps  release-1.0
-``clk``       tile                 261.2 ps  218.2 ps  197.4 ps  tile-route-8
-``ring_clk``  tile                 62.4 ps   48.3 ps   41.3 ps   release-1.0
+``clk``       cluster              535.4 ps  441.7 ps  392.8 ps  release-1.1
+``ring_clk``  cluster              325.9 ps  249.3 ps  211.7 ps  release-1.1
+``clk``       tile                 261.2 ps  218.2 ps  197.4 ps  release-1.1
+``ring_clk``  tile                 62.2 ps   48.1 ps   41.1 ps   release-1.1
 ============  ===================  ========  ========  ========  ===============
 
 In scan shift the chip's clock controller drives the 200 MHz shift clock
@@ -391,9 +392,9 @@ the three SPEF files of a level carry the same extraction.
 11. Open items
 ==============
 
-The design is not signed off. The tile's whole sign-off run of
-tile-route-8 reads SIGNOFF PASS, and the cluster's run of cluster-route-9
-on that tile's views reads SIGNOFF OPEN, on the LVS wells item alone. The
+The design is not signed off. In release-1.1, one ``make signoff`` from a
+clean checkout, the tile's sign-off reads SIGNOFF PASS and the cluster's,
+on that tile's views, reads SIGNOFF OPEN, on the LVS wells item alone. The
 open items are given in the following table. Timing figures are sign-off's
 or the flat run's, with extracted parasitics. The project's own wells
 check finds every well at a tap of its own level, so the LVS item stands
@@ -402,20 +403,19 @@ as a tool row.
 =====================  ==================================================  ==========  ===============
 Item                   Figure                                              Limit       Run
 =====================  ==================================================  ==========  ===============
-Cluster LVS wells      9,624 n-wells read without a tap, all inside the    tool row    cluster-route-9
+Cluster LVS wells      9,624 n-wells read without a tap, all inside the    tool row    release-1.1
                        tiles, whose taps the check does not look into
-Flat timing            setup -5.9 ps at SS and hold -0.2 ps at FF in func  0           both runs
-                       and mbist, on lane inputs into the tiles
-                       (``lane_rsp_ready[3]`` into a tile head gate,
-                       +12.8 ps on the views, section 10;
-                       ``lane_rsp_ready[6]``, +1.4 ps on the views)
-Port registers, flat   14 of 13,670 outside 45 ps of the mean at SS,       45 ps       both runs
-                       worst 52.5 ps early
-Tile port budgets      the cluster exceeds 5,350 of 10,852 tile pin        budgets     both runs
-                       budgets at SS and 6,616 of 11,415 at FF in func,    of the
+Flat timing            setup -13.6 ps at SS in func and mbist, on a lane   0           release-1.1
+                       input into a tile head gate (``lane_rsp_ready[2]``
+                       through two lane-strip hold buffers); hold met in
+                       every mode (+4.9 ps at FF)
+Port registers, flat   10 of 13,670 outside 45 ps of the mean at SS,       45 ps       release-1.1
+                       worst 50.8 ps early
+Tile port budgets      the cluster exceeds 5,476 of 10,915 tile pin        budgets     release-1.1
+                       budgets at SS and 7,578 of 11,367 at FF in func,    of the
                        all on inputs; every output budget holds            tile
-Tile insertion         261.2 ps at SS                                      200 ps      tile-route-8
-Cluster latency        latest register 586.9 ps at SS, spine 578.8 ps      450 ps      cluster-route-9
+Tile insertion         261.2 ps at SS                                      200 ps      release-1.1
+Cluster latency        latest register 589.0 ps at SS, spine 559.0 ps      450 ps      release-1.1
 =====================  ==================================================  ==========  ===============
 
 The cluster's DRC deck ran on 647 of its 3,234 windows and the tile's on 69

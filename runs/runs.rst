@@ -15,8 +15,9 @@ sign-off gives the whole run's timing, with extracted parasitics, and the
 router's markers left at the end of detailed routing.
 A tile run from tile-cts-1 on, and a cluster run from cluster-place-2 on,
 has a record of its own (runs/tile-NAME.rst, runs/cluster-NAME.rst).
-release-1.0, the run of ``make signoff`` from a clean checkout of commit
-67d565f, is recorded in runs/release-1.0.rst, with one row for each level.
+release-1.0 and release-1.1, the runs of ``make signoff`` from a clean
+checkout of commits 67d565f and 5b78809, are recorded in runs/release-1.0.rst
+and runs/release-1.1.rst, with one row for each level.
 
 =====================  =========  ============  ========  ========  ========  ========  ========  ============
 Run                    RTL        Stage         WNS (ps)  TNS (ps)  Hold      Overflow  DRC       Area (um2)
@@ -57,6 +58,8 @@ cluster-route-9        f18819a    sign-off      +10.3     0         +1.4      0 
 tile-route-11          f18819a    detail route  --        --        --        0         0         --
 cluster-cts-5          f18819a    global route  +10.1     0         +10.0     0         --        --
 cluster-cts-6          f18819a    global route  +11.3     0         +9.5      0         --        --
+release-1.1 tile       f18819a    sign-off      +50.0     0         +9.6      0         0         18,453
+release-1.1 cluster    f18819a    sign-off      +10.2     0         +3.1      0         0         --
 =====================  =========  ============  ========  ========  ========  ========  ========  ============
 
 The area column gives the placed design area (cells, taps and SRAMs) where
