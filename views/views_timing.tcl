@@ -20,6 +20,10 @@ read_db $::env(VIEWS_ODB)
 read_spef $::env(VIEWS_SPEF)
 read_sdc $::env(VIEWS_SDC)
 
+set view_lib $::env(VIEWS_OUTPUT)
 write_timing_model -scene $view_corner -library_name $::env(DESIGN_NAME)_$view_corner \
-  -cell_name $::env(DESIGN_NAME) $::env(VIEWS_OUTPUT)
+  -cell_name $::env(DESIGN_NAME) $view_lib
+# write_timing_model leaves the level's own derates out of its setup and
+# hold arcs; they are added here, as in the tile's flow.
+source [file join [file dirname [file dirname [file normalize [info script]]]] flow scripts view_ocv.tcl]
 utl::info FLW 1002 "Timing model of $::env(DESIGN_NAME) at the $view_corner corner written."

@@ -18,7 +18,8 @@ read_spef $::env(RESULTS_DIR)/6_final.spef
 read_sdc $::env(TILE_ROOT)/constraints/vmc_tile_views.sdc
 
 file mkdir $::env(TILE_VIEWS)
-write_timing_model -library_name vmc_tile_$view_corner -cell_name vmc_tile $::env(TILE_VIEWS)/vmc_tile_$view_corner.lib
+set view_lib $::env(TILE_VIEWS)/vmc_tile_$view_corner.lib
+write_timing_model -library_name vmc_tile_$view_corner -cell_name vmc_tile $view_lib
 if {$view_corner eq "slow"} {
   source $::env(TILE_ROOT)/flow/scripts/tile_supply_pins.tcl
   write_abstract_lef -bloat_occupied_layers $::env(TILE_VIEWS)/vmc_tile.lef
@@ -26,4 +27,6 @@ if {$view_corner eq "slow"} {
 if {$view_corner in {slow fast}} {
   source $::env(TILE_ROOT)/flow/scripts/tile_insertion.tcl
 }
+# Last, since it times the inputs from input delays of its own
+source $::env(TILE_ROOT)/flow/scripts/view_ocv.tcl
 utl::info FLW 972 "tile views of the $view_corner corner written"
