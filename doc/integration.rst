@@ -370,17 +370,25 @@ SDC of func, mbist and shift  ``vmc_tile_func.sdc``, ``vmc_tile_mbist.sdc``,
                               ``vmc_tile_shift.sdc``
 ============================  ============================================================
 
-The Liberty views carry no on-chip variation of the tile's own paths.
-OpenSTA's ``write_timing_model`` ignores ``set_timing_derate``: the slow
-and fast views of tile-route-8, written again with the tile's 5% derates
-in their constraints, are the same files byte for byte. A top that times
-the tile on its views derates the clock-to-output arcs as whole cell arcs,
-which matches flat timing, but reads the setup and hold checks at the
-tile's inputs without the derate on the tile's internal data and clock
-paths. On ``lane_rsp_ready[3]`` of cluster-route-8 the views read +12.8 ps
-of setup at SS where flat timing reads -5.3 ps. Flat timing of the top
-with the tile's netlist and parasitics is the reference for the tile's
-inputs.
+The setup and hold arcs of the Liberty views carry the level's own
+on-chip variation: 5% early and late on every cell and net, and 10% on the
+SRAMs inside the tile. OpenSTA's ``write_timing_model`` ignores
+``set_timing_derate`` (the views of tile-route-8, written again with the
+derates in their constraints, came out byte for byte the same), so the
+view writer times every input a second time with the derates, from an
+input delay of 0 ps, and adds the difference to each arc
+(``flow/scripts/view_ocv.tcl``). It first checks that the timing without
+the derates gives every written arc to 0.01 ps, and stops otherwise. On
+the tile of release-1.1 the derate adds up to 27.9 ps to a setup arc and
+24.6 ps to a hold arc at SS, and 18.1 ps and 16.0 ps at FF. The
+clock-to-output arcs are whole cell arcs, which a top derates itself, and
+stay as written. Read on release-1.1's routed cluster, ``lane_rsp_ready``
+of gen_tile[2] has +27.0 ps of setup at SS on the views without the
+derate and +2.8 ps with it, where flat timing of both netlists reads
+-13.6 ps; the 16 ps left between the two are the port budgets' reference,
+the spine's mean register arrival in the cluster's own timing, which
+leaves the tiles out, and the mean over every register, the tiles'
+included, in flat timing.
 
 The cluster's views stand in ``build/views/cluster/`` under the same names
 with ``vmc_cluster`` in place of ``vmc_tile`` (``vmc_cluster.gds`` to

@@ -88,15 +88,19 @@ eco_report "Extracted, before repair"
 # global route, since a buffer taken out again inside it left its
 # neighbour's new net without a global route (cluster-route-8, where the
 # mend was a round of its own, with a routing of its own).
-proc mend_trial {} {
+proc mend_trial {{short {}} {limit ""} {target ""} {setup_floor ""}} {
   set mend_cell [lindex [get_lib_cells $::env(ECO_MEND_BUFFER)] 0]
+  if {$setup_floor eq ""} { set setup_floor $::env(SETUP_SLACK_MARGIN) }
+  if {$limit eq ""} { set limit $::env(ECO_MEND_LIMIT) }
+  if {$target eq ""} { set target $::env(HOLD_SLACK_MARGIN) }
   set mend_plan {}
-  set short {}
-  foreach path_end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 \
-                      -endpoint_path_count 1 -unique_paths_to_endpoint] {
-    lappend short [get_full_name [$path_end pin]]
+  if {![llength $short]} {
+    foreach path_end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 \
+                        -endpoint_path_count 1 -unique_paths_to_endpoint] {
+      lappend short [get_full_name [$path_end pin]]
+    }
+    utl::info FLW 946 "[llength $short] endpoints under zero hold slack"
   }
-  utl::info FLW 946 "[llength $short] endpoints under zero hold slack"
   set trial 0
   foreach pin_name [lsort -unique $short] {
     set pin [get_pins $pin_name]
@@ -110,7 +114,7 @@ proc mend_trial {} {
                        [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
     set first [get_property $pin slack_min]
     set trials {}
-    while {[llength $trials] < $::env(ECO_MEND_LIMIT) && [get_property $pin slack_min] < $::env(HOLD_SLACK_MARGIN)} {
+    while {[llength $trials] < $limit && [get_property $pin slack_min] < $target} {
       set hold [get_property $pin slack_min]
       # insert_buffer appends a number to the names that it is given.
       insert_buffer -buffer_cell $mend_cell -load_pins $pin -location $location \
@@ -122,7 +126,7 @@ proc mend_trial {} {
       lappend trials $buffer
       incr trial
       set setup [get_property $pin slack_max]
-      if {$setup < $::env(SETUP_SLACK_MARGIN)} {
+      if {$setup < $setup_floor} {
         remove_buffers [lindex $trials end]
         set trials [lrange $trials 0 end-1]
         utl::warn FLW 947 [format "%s: setup %.1f ps with one more buffer, left at hold %.1f ps" \
@@ -139,7 +143,7 @@ proc mend_trial {} {
   return $mend_plan
 }
 
-proc mend_insert {mend_plan} {
+proc mend_insert {mend_plan {prefix hold_mend}} {
   set mend_cell [lindex [get_lib_cells $::env(ECO_MEND_BUFFER)] 0]
   set mended 0
   dict for {pin_name entry} $mend_plan {
@@ -147,7 +151,7 @@ proc mend_insert {mend_plan} {
     set pin [get_pins $pin_name]
     for {set index 0} {$index < $count} {incr index} {
       insert_buffer -buffer_cell $mend_cell -load_pins $pin -location $location \
-        -buffer_name hold_mend_${mended}_ -net_name hold_mend_${mended}_net
+        -buffer_name ${prefix}_${mended}_ -net_name ${prefix}_${mended}_net
       incr mended
     }
     utl::info FLW 948 [format "%s: hold %.1f ps to %.1f ps with %d buffers (%.1f ps by trial)" \
@@ -191,7 +195,52 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# ============================================================================
+# Branch hold
+# ============================================================================
+
+# A port whose net feeds both a long path and short ones (ECO_BRANCH_HOLD_PORTS)
+# gets ECO_BRANCH_HOLD_EXTRA ps of hold slack beyond the margin at each short
+# endpoint, ahead of the repair. The tile's lane_rsp_ready drives the head
+# gates' enables, its longest path from a lane pin, and through three gates
+# the lane_rd_ready, credit and head-select registers. With the views' hold
+# arcs carrying the tile's derate, the cluster's repair left all eight
+# lane_rsp_ready pins 5 to 13 ps short at FF, since one more strip buffer
+# broke setup on the gate path (cluster-route-10); and with the pin's hold
+# budget lowered in the tile's constraints, the repair buffered the whole
+# net behind the input buffer, the gate path too, and the head-select
+# registers read -31.8 ps of setup once extracted (tile-route-12). Here the
+# delay goes in at each short endpoint's D pin by the mend's trial, up to
+# ECO_BRANCH_HOLD_LIMIT buffers each, while its setup slack stays above the
+# setup margin and above the port's own worst setup slack, so that the
+# views' setup arc of the pin stays as it was, its hold arc falls by about
+# the extra, and the cluster needs no strip hold buffer on it.
+set branch_plan {}
+if {$::env(ECO_STEP) eq "repair" && [info exists ::env(ECO_BRANCH_HOLD_PORTS)]} {
+  set branch_target [expr {$::env(HOLD_SLACK_MARGIN) + $::env(ECO_BRANCH_HOLD_EXTRA)}]
+  set branch_floor $::env(SETUP_SLACK_MARGIN)
+  set branch_ends {}
+  foreach port_name $::env(ECO_BRANCH_HOLD_PORTS) {
+    set port [get_ports -quiet $port_name]
+    if {$port eq ""} {
+      utl::error FLW 1011 "branch hold: no port $port_name"
+    }
+    set branch_floor [expr {max($branch_floor, [get_property $port slack_max])}]
+    foreach path_end [find_timing_paths -from $port -path_delay min -slack_max $branch_target \
+                        -group_path_count 10000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+      lappend branch_ends [get_full_name [$path_end pin]]
+    }
+  }
+  set branch_plan [mend_trial [lsort -unique $branch_ends] $::env(ECO_BRANCH_HOLD_LIMIT) $branch_target $branch_floor]
+  utl::info FLW 1012 [format "branch hold: %d endpoints behind %s under %.1f ps of hold slack, setup kept above %.1f ps" \
+    [dict size $branch_plan] $::env(ECO_BRANCH_HOLD_PORTS) $branch_target $branch_floor]
+}
+
 global_route -start_incremental
+
+if {[dict size $branch_plan]} {
+  mend_insert $branch_plan hold_branch
+}
 
 if {$::env(ECO_STEP) eq "repair"} {
 # Extracted, three 150 um egress buses of the cluster reached 322 to 344 ps

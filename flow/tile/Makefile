@@ -74,7 +74,10 @@ final:
 	$(ORFS) final
 
 # Setup and hold repair on the extracted routed database, once for each
-# routing; final then runs again from it.
+# routing; final then runs again from it. The short paths behind
+# lane_rsp_ready take 50 ps of hold slack beyond the margin at their own
+# endpoints first, so that the cluster needs no strip hold buffer on that
+# pin (flow/scripts/eco_timing.tcl, branch hold).
 ECO_STAMP := $(WORK)/results/5_2_route_eco.done
 
 eco: route
@@ -84,6 +87,8 @@ eco: route
 	  $(ORFS) ECO_STEP=extract \
 	    RUN_SCRIPT=$(ROOT)/flow/scripts/eco_timing.tcl RUN_LOG_NAME_STEM=5_2_route_eco_extract run && \
 	  $(ORFS) ECO_STEP=repair ECO_SDC_FILE=$(ROOT)/constraints/vmc_tile_func.sdc ECO_V1_CUTS=$(WORK)/results/5_2_route_v1.txt \
+	    ECO_MEND_BUFFER=BUFx2_ASAP7_75t_R ECO_MEND_LIMIT=4 \
+	    ECO_BRANCH_HOLD_PORTS=lane_rsp_ready ECO_BRANCH_HOLD_EXTRA=50 ECO_BRANCH_HOLD_LIMIT=8 \
 	    RUN_SCRIPT=$(ROOT)/flow/scripts/eco_timing.tcl RUN_LOG_NAME_STEM=5_2_route_eco_timing run && \
 	  cd $(ROOT) && openroad -exit -no_init -python flow/scripts/v1_corner_scan.py \
 	    $(WORK)/results/5_2_route.odb $(WORK)/results/5_2_route_eco_v1.txt && \
