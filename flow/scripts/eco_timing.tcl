@@ -218,22 +218,25 @@ foreach inst [$block getInsts] {
 set branch_plan {}
 if {$::env(ECO_STEP) eq "repair" && [info exists ::env(ECO_BRANCH_HOLD_PORTS)]} {
   set branch_target [expr {$::env(HOLD_SLACK_MARGIN) + $::env(ECO_BRANCH_HOLD_EXTRA)}]
-  set branch_floor $::env(SETUP_SLACK_MARGIN)
-  set branch_ends {}
+  # Port by port, each with its own setup floor; an endpoint behind two of
+  # them is planned with the first.
   foreach port_name $::env(ECO_BRANCH_HOLD_PORTS) {
     set port [get_ports -quiet $port_name]
     if {$port eq ""} {
       utl::error FLW 1011 "branch hold: no port $port_name"
     }
-    set branch_floor [expr {max($branch_floor, [get_property $port slack_max])}]
+    set branch_floor [expr {max($::env(SETUP_SLACK_MARGIN), [get_property $port slack_max])}]
+    set branch_ends {}
     foreach path_end [find_timing_paths -from $port -path_delay min -slack_max $branch_target \
                         -group_path_count 10000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
-      lappend branch_ends [get_full_name [$path_end pin]]
+      set end_name [get_full_name [$path_end pin]]
+      if {![dict exists $branch_plan $end_name]} { lappend branch_ends $end_name }
     }
+    set port_plan [mend_trial [lsort -unique $branch_ends] $::env(ECO_BRANCH_HOLD_LIMIT) $branch_target $branch_floor]
+    set branch_plan [dict merge $branch_plan $port_plan]
+    utl::info FLW 1012 [format "branch hold: %d endpoints behind %s under %.1f ps of hold slack, setup kept above %.1f ps" \
+      [dict size $port_plan] $port_name $branch_target $branch_floor]
   }
-  set branch_plan [mend_trial [lsort -unique $branch_ends] $::env(ECO_BRANCH_HOLD_LIMIT) $branch_target $branch_floor]
-  utl::info FLW 1012 [format "branch hold: %d endpoints behind %s under %.1f ps of hold slack, setup kept above %.1f ps" \
-    [dict size $branch_plan] $::env(ECO_BRANCH_HOLD_PORTS) $branch_target $branch_floor]
 }
 
 global_route -start_incremental
