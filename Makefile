@@ -118,7 +118,12 @@ signoff-cluster-run:
 # for the targets, which read both sign-off reports and come last. NUM_CORES
 # sets the flows' threads, JOBS the sign-off's and CLUSTER_JOBS the
 # cluster's sign-off's; for example NUM_CORES=8 JOBS=4 CLUSTER_JOBS=12 on
-# 16 cores.
+# 16 cores. SIGNOFF_STEPS sets how many steps of a phase run side by side.
+# With 3, release-1.1's own checks queued behind the cluster's sign-off and
+# ended 34 minutes after it; the cluster's sign-off took 12 GB and each flat
+# timing or budget session up to 5.4 GB (cluster-route-12), so 5 fit in
+# 47 GB.
+SIGNOFF_STEPS ?= 3
 SIGNOFF_PHASE_1 := model function tile-final
 SIGNOFF_PHASE_2 := signoff-tile-run cluster-final-run
 SIGNOFF_PHASE_3 := signoff-cluster-run views views-cases $(OWN_CHECKS_BESIDE) own-checks-cases
@@ -132,7 +137,7 @@ signoff:
 	    3) steps="$(SIGNOFF_PHASE_3)";; 4) steps="$(SIGNOFF_PHASE_4)";; \
 	  esac; \
 	  echo "make signoff: phase $$phase: $$steps ($$(date -u +%H:%M))"; \
-	  $(MAKE) --no-print-directory -k -j 3 --output-sync=target $$steps || \
+	  $(MAKE) --no-print-directory -k -j $(SIGNOFF_STEPS) --output-sync=target $$steps || \
 	    { echo "make signoff: phase $$phase failed: $$steps"; status=1; }; \
 	done; \
 	echo "make signoff: ended $$(date -u +%H:%M), status $$status"; \
