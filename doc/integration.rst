@@ -426,6 +426,18 @@ Tile insertion         261.2 ps at SS                                      200 p
 Cluster latency        latest register 589.0 ps at SS, spine 559.0 ps      450 ps      release-1.1
 =====================  ==================================================  ==========  ===============
 
+Since release-1.1, the views carry the tile's derate in their setup and
+hold arcs (section 10), and the tile's ECO stage pads the short paths behind
+``lane_rsp_ready`` and ``lane_rd_valid`` at their own endpoints, so that
+the pins' hold arcs at FF fall from 158.9 ps to 136.4 ps and from 150.5 ps
+to 124.7 ps with their setup arcs within 2.7 ps. On these views the
+cluster's ECO stage on release-1.1's routing (cluster-route-12) gives
+SIGNOFF OPEN on the LVS tool row alone (setup +10.1 ps at SS, hold +1.2 ps
+at FF), flat setup -2.1 ps on ``lane_rd_valid[4]``, 11 port registers
+outside the window, 5,033 and 4,781 tile pin budgets exceeded at SS and
+FF, and 11.31% of the spine's cell area in hold buffers, over the 10%
+limit. No ``make signoff`` has run on these views yet.
+
 The cluster's DRC deck ran on 647 of its 3,234 windows and the tile's on 69
 of 342, drawn by sign-off; the other windows were not run. The ring_clk
 means of the tiles differ by up to 89 ps at FF (187.0 to 275.6 ps), which

@@ -17,7 +17,9 @@ A tile run from tile-cts-1 on, and a cluster run from cluster-place-2 on,
 has a record of its own (runs/tile-NAME.rst, runs/cluster-NAME.rst).
 release-1.0 and release-1.1, the runs of ``make signoff`` from a clean
 checkout of commits 67d565f and 5b78809, are recorded in runs/release-1.0.rst
-and runs/release-1.1.rst, with one row for each level.
+and runs/release-1.1.rst, with one row for each level. The ECO-stage rows of
+cluster-route-10 and -11 give the stage's estimate after its repair; both
+runs were stopped in detailed routing.
 
 =====================  =========  ============  ========  ========  ========  ========  ========  ============
 Run                    RTL        Stage         WNS (ps)  TNS (ps)  Hold      Overflow  DRC       Area (um2)
@@ -60,6 +62,10 @@ cluster-cts-5          f18819a    global route  +10.1     0         +10.0     0 
 cluster-cts-6          f18819a    global route  +11.3     0         +9.5      0         --        --
 release-1.1 tile       f18819a    sign-off      +50.0     0         +9.6      0         0         18,453
 release-1.1 cluster    f18819a    sign-off      +10.2     0         +3.1      0         0         --
+cluster-route-10       f18819a    ECO stage     +11.6     0         -13.1     --        --        --
+tile-route-12          f18819a    sign-off      +49.3     0         +9.7      0         0         --
+cluster-route-11       f18819a    ECO stage     +11.1     0         -11.5     --        --        --
+cluster-route-12       f18819a    sign-off      +10.1     0         +1.2      0         0         --
 =====================  =========  ============  ========  ========  ========  ========  ========  ============
 
 The area column gives the placed design area (cells, taps and SRAMs) where

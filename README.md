@@ -30,16 +30,31 @@ SIGNOFF OPEN: 29 passed; open only `lvs`, a `tool:` row whose stand-in,
 flat setup, the flat port-register window, the tile port budgets and both
 clock-latency caps, as listed below.
 
+Since release-1.1, the tile's views carry the tile's own derate in their
+setup and hold arcs, which `write_timing_model` leaves out
+(`runs/cluster-route-10.rst`), and the tile's ECO stage gives the short
+paths behind `lane_rsp_ready` and `lane_rd_valid` their hold at their own
+endpoints (`runs/tile-route-12.rst`). Two runs on release-1.1's databases
+took them: tile-route-12, a second round of the tile's ECO stage, reads SIGNOFF PASS (29
+passed; setup +49.3 ps, hold +9.7 ps), and cluster-route-12, the cluster's
+ECO stage on its views and GDS, reads SIGNOFF OPEN on the same `lvs` tool row alone
+(28 passed; setup +10.1 ps at SS, hold +1.2 ps at FF on the new views;
+`runs/cluster-route-12.rst`). Its flat setup is -2.1 ps in place of
+-13.6 ps, and the spine's hold buffers rise to 11.31% of its cell area,
+over the 10% limit. No `make signoff` has run on these commits yet; the
+open items below give the figures of cluster-route-12 where it ran them.
+
 The open items, each with its row in `signoff/pending`:
 
 | Item | Figure | Limit | Run |
 |---|---|---|---|
 | Cluster LVS wells | `tool:` row: the check reads 9,624 n-wells inside the tiles without the tiles' taps; `make wells` stands in and passes (1,453 tile wells, 3,488 cluster wells) | -- | release-1.1 |
-| Flat timing | setup -13.6 ps at SS in func and mbist, on `lane_rsp_ready[2]` through two lane-strip hold buffers (58.7 ps) into the head gate of `gen_tile[2]`; hold passes in every mode (+4.9 ps at FF); shift passes. Cause: routed, the tiles' registers stand 25 ps after the spine at FF, so the lane inputs take hold buffers that cost setup at SS, and the views carry no derate inside the tile (`runs/cluster-cts-6.rst`) | 0 | release-1.1 |
-| Port registers, flat | 10 of 13,670 outside the window at SS, worst 50.8 ps early (the tiles' lane-port head gates); FF passes | 45 ps | release-1.1 |
-| Tile port budgets | the cluster exceeds 5,476 of 10,915 tile pin budgets at SS and 7,578 of 11,367 at FF in func, all on inputs | the tile's budgets | release-1.1 |
+| Flat timing | setup -2.1 ps at SS in func and mbist, on `lane_rd_valid[4]` into `credits_used[1]` of `gen_tile[4]`, through a lane-strip hold buffer of the old views' global route; the cluster's own timing reads +10.1 ps there, and the rest is the port budgets' reference (the spine's mean against the mean over every register); hold passes in every mode (+6.1 ps at FF); shift passes (release-1.1: -13.6 ps) | 0 | cluster-route-12 |
+| Port registers, flat | 11 of 13,670 outside the window at SS, worst 51.1 ps early, all lane-port head gates of `gen_tile[2]` and `gen_tile[6]`; FF passes (release-1.1: 10) | 45 ps | cluster-route-12 |
+| Tile port budgets | the cluster exceeds 5,033 of 10,913 tile pin budgets at SS and 4,781 of 11,437 at FF in func, all on inputs (release-1.1: 5,476 and 7,578) | the tile's budgets | cluster-route-12 |
 | Tile insertion | 261.2 ps at SS (80.0 ps of it up to the tree roots, 46 ps in the 88 um port net); wide M5 and M6 wires at the layers' table widths took the mean 19.1 ps earlier in tile-route-11 but left the egress port registers 60 ps after it, so they stay off | 200 ps | release-1.1 |
 | Clock latency | latest register 589.0 ps at SS (tile registers behind `gen_tile[4]`; spine 559.0 ps) | 450 ps | release-1.1 |
+| Spine hold buffers | 11,174, 11.31% of the spine's cell area, on the views with the derate (release-1.1 on the old views: 6,345, 6.75%); tile 4.38%, cluster with its tiles 5.15% | under 10% | cluster-route-12 |
 
 The cluster's tree now starts the spine's root delay with a wire detour,
 sized at both corners from the tile's insertion at SS and FF, which the
@@ -49,7 +64,9 @@ hold buffers of the tree and global route (3,681 against 7,331), but
 routed, the spine's clock comes sooner than the estimate and the tiles
 stand 25 ps after it at FF, so the ECO stage adds 2,668 hold buffers, most
 of them on lane inputs. The spine's hold buffers come to 6.75% (6,345 buffers; 8.27% in cluster-route-9) of its
-cell area, under the 10% limit.
+cell area, under the 10% limit, on those views; on the views with the
+tile's derate they come to 11.31% (cluster-route-12), since the derate
+adds 13 to 16 ps of hold at FF to every lane input.
 
 The RTL is frozen at commit a058eca. Since then, an RTL change needs a
 reason from a report, a review or a failing test. The RTL of commit
@@ -73,7 +90,7 @@ Timing is with extracted parasitics.
 | Cluster setup at SS | WNS >= 0 | +10.2 ps (on the tile's views) | cluster sign-off, slack |
 | Cluster hold at FF | >= 0 | +3.1 ps | cluster sign-off, slack |
 | Flat timing across both levels | met in all modes | setup -13.6 ps at SS in func and mbist, on a lane input; hold met (+4.9 ps at FF); tile to spine setup +187.9 ps, hold +22.6 ps at SS and +5.5 ps at FF; shift met | `make flat-timing` |
-| Tile port budgets | the cluster within each tile pin's budget | exceeded on 5,476 of 10,915 pin budgets at SS and 7,578 of 11,367 at FF (func), all on inputs | `make tile-budgets` |
+| Tile port budgets | the cluster exceeds 5,033 of 10,913 tile pin budgets at SS and 4,781 of 11,437 at FF in func, all on inputs (release-1.1: 5,476 and 7,578) | the tile's budgets | cluster-route-12 |
 | Tile insertion delay | at most 200 ps | 261.2 ps at SS, 218.2 at TT, 197.4 at FF (mean register arrival) | tile sign-off, clocks; `make targets` |
 | Clock latency from `clk` | at most 450 ps to any register | 589.0 ps at SS (tile registers behind `gen_tile[4]`; spine 559.0 ps) | `make targets` |
 | Tile clock slew | at most 60 ps at TT | 42.3 ps | tile sign-off, clocks |
