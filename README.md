@@ -141,7 +141,7 @@ numpy. `build/` holds every output and is never committed.
 | `make targets`, `make flat-timing`, `make port-arrivals`, `make tile-budgets`, `make wells` | the targets that `signoff` does not measure (the clock-latency caps among them), timing of both levels flat, the port registers' clock arrivals, each tile pin's budget against what the cluster gives it, and each level's n-wells against its own taps (checks/README.rst) |
 | `make views` | both levels' hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC of each mode) from the final databases, and the cluster's read back (views/README.rst) |
 | `make own-checks-cases` | each own check run on its bad input, which it must fail |
-| `make signoff` | every level from a clean checkout to GDS, `signoff run` on each, the views and the own checks with their bad inputs, in four phases: (1) model, function and the tile flow; (2) the tile's sign-off beside the cluster flow; (3) the cluster's sign-off beside the views and the own checks; (4) the targets, which read both sign-off reports. Every phase runs even after a failure, and the target fails if any step did. `NUM_CORES` sets the flows' threads, `JOBS` and `CLUSTER_JOBS` the sign-off's; release-1.1 ran `make signoff NUM_CORES=11 JOBS=4 CLUSTER_JOBS=12` on 15 cores, in 6 hours 28 minutes |
+| `make signoff` | every level from a clean checkout to GDS, `signoff run` on each, the views and the own checks with their bad inputs, in four phases: (1) model, function and the tile flow; (2) the tile's sign-off beside the cluster flow; (3) the cluster's sign-off beside the views and the own checks; (4) the targets, which read both sign-off reports. Every phase runs even after a failure, and the target fails if any step did. `NUM_CORES` sets the flows' threads, `JOBS` and `CLUSTER_JOBS` the sign-off's, and `SIGNOFF_STEPS` (3) how many steps of a phase run side by side (5 fit in 47 GB, by the memory of cluster-route-12's sessions; not yet run so); release-1.1 ran `make signoff NUM_CORES=11 JOBS=4 CLUSTER_JOBS=12` on 15 cores, in 6 hours 28 minutes |
 | `make ci` | what CI runs: model, function, tile-early and cluster-early, the function runs beside the tile flow |
 
 CI runs `.ci/run`, which calls `make ci`.
