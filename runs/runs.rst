@@ -19,7 +19,7 @@ release-1.0 and release-1.1, the runs of ``make signoff`` from a clean
 checkout of commits 67d565f and 5b78809, are recorded in runs/release-1.0.rst
 and runs/release-1.1.rst, with one row for each level. The ECO-stage rows of
 cluster-route-10 and -11 give the stage's estimate after its repair; both
-runs were stopped in detailed routing.
+runs were stopped in detailed routing. cluster-route-13 ran the repair alone.
 
 =====================  =========  ============  ========  ========  ========  ========  ========  ============
 Run                    RTL        Stage         WNS (ps)  TNS (ps)  Hold      Overflow  DRC       Area (um2)
@@ -66,6 +66,7 @@ cluster-route-10       f18819a    ECO stage     +11.6     0         -13.1     --
 tile-route-12          f18819a    sign-off      +49.3     0         +9.7      0         0         --
 cluster-route-11       f18819a    ECO stage     +11.1     0         -11.5     --        --        --
 cluster-route-12       f18819a    sign-off      +10.1     0         +1.2      0         0         --
+cluster-route-13       f18819a    ECO repair    +10.7     0         -6.7      --        --        --
 =====================  =========  ============  ========  ========  ========  ========  ========  ============
 
 The area column gives the placed design area (cells, taps and SRAMs) where
