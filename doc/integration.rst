@@ -159,10 +159,10 @@ table, as sign-off's clocks check reads it with extracted parasitics.
 ============  ===================  ========  ========  ========  ===============
 Clock         Level                SS        TT        FF        Run
 ============  ===================  ========  ========  ========  ===============
-``clk``       cluster              535.4 ps  441.7 ps  392.8 ps  release-1.1
-``ring_clk``  cluster              325.9 ps  249.3 ps  211.7 ps  release-1.1
-``clk``       tile                 261.2 ps  218.2 ps  197.4 ps  release-1.1
-``ring_clk``  tile                 62.2 ps   48.1 ps   41.1 ps   release-1.1
+``clk``       cluster              540.7 ps  446.6 ps  397.4 ps  release-1.2
+``ring_clk``  cluster              327.1 ps  250.5 ps  213.1 ps  release-1.2
+``clk``       tile                 261.2 ps  218.2 ps  197.4 ps  release-1.2
+``ring_clk``  tile                 62.2 ps   48.1 ps   41.1 ps   release-1.2
 ============  ===================  ========  ========  ========  ===============
 
 In scan shift the chip's clock controller drives the 200 MHz shift clock
@@ -400,45 +400,31 @@ the three SPEF files of a level carry the same extraction.
 11. Open items
 ==============
 
-The design is not signed off. In release-1.1, one ``make signoff`` from a
+The design is not signed off. In release-1.2, one ``make signoff`` from a
 clean checkout, the tile's sign-off reads SIGNOFF PASS and the cluster's,
-on that tile's views, reads SIGNOFF OPEN, on the LVS wells item alone. The
-open items are given in the following table. Timing figures are sign-off's
-or the flat run's, with extracted parasitics. The project's own wells
-check finds every well at a tap of its own level, so the LVS item stands
-as a tool row.
+on that tile's views, reads SIGNOFF OPEN, on the LVS wells item alone.
+Flat timing of both levels passes in every mode. The open items are given
+in the following table. Timing figures are sign-off's or the flat run's,
+with extracted parasitics. The project's own wells check finds every well
+at a tap of its own level, so the LVS item stands as a tool row.
 
 =====================  ==================================================  ==========  ===============
 Item                   Figure                                              Limit       Run
 =====================  ==================================================  ==========  ===============
-Cluster LVS wells      9,624 n-wells read without a tap, all inside the    tool row    release-1.1
+Cluster LVS wells      9,624 n-wells read without a tap, all inside the    tool row    release-1.2
                        tiles, whose taps the check does not look into
-Flat timing            setup -13.6 ps at SS in func and mbist, on a lane   0           release-1.1
-                       input into a tile head gate (``lane_rsp_ready[2]``
-                       through two lane-strip hold buffers); hold met in
-                       every mode (+4.9 ps at FF)
-Port registers, flat   10 of 13,670 outside 45 ps of the mean at SS,       45 ps       release-1.1
-                       worst 50.8 ps early
-Tile port budgets      the cluster exceeds 5,476 of 10,915 tile pin        budgets     release-1.1
-                       budgets at SS and 7,578 of 11,367 at FF in func,    of the
+Port registers, flat   14 of 13,670 outside 45 ps of the mean at SS,       45 ps       release-1.2
+                       worst 50.3 ps early, lane-port head gates of
+                       tiles 0, 1, 4 and 5
+Tile port budgets      the cluster exceeds 5,155 of 10,942 tile pin        budgets     release-1.2
+                       budgets at SS and 5,200 of 11,210 at FF in func,    of the
                        all on inputs; every output budget holds            tile
-Tile insertion         261.2 ps at SS                                      200 ps      release-1.1
-Cluster latency        latest register 589.0 ps at SS, spine 559.0 ps      450 ps      release-1.1
+Tile insertion         261.2 ps at SS                                      200 ps      release-1.2
+Cluster latency        latest register 589.0 ps at SS, spine 557.4 ps      450 ps      release-1.2
+Spine hold buffers     10.03% of the spine's cell area (9,774 buffers)     under 10%   release-1.2
 =====================  ==================================================  ==========  ===============
-
-Since release-1.1, the views carry the tile's derate in their setup and
-hold arcs (section 10), and the tile's ECO stage pads the short paths behind
-``lane_rsp_ready`` and ``lane_rd_valid`` at their own endpoints, so that
-the pins' hold arcs at FF fall from 158.9 ps to 136.4 ps and from 150.5 ps
-to 124.7 ps with their setup arcs within 2.7 ps. On these views the
-cluster's ECO stage on release-1.1's routing (cluster-route-12) gives
-SIGNOFF OPEN on the LVS tool row alone (setup +10.1 ps at SS, hold +1.2 ps
-at FF), flat setup -2.1 ps on ``lane_rd_valid[4]``, 11 port registers
-outside the window, 5,033 and 4,781 tile pin budgets exceeded at SS and
-FF, and 11.31% of the spine's cell area in hold buffers, over the 10%
-limit. No ``make signoff`` has run on these views yet.
 
 The cluster's DRC deck ran on 647 of its 3,234 windows and the tile's on 69
 of 342, drawn by sign-off; the other windows were not run. The ring_clk
-means of the tiles differ by up to 89 ps at FF (187.0 to 275.6 ps), which
+means of the tiles differed by up to 89 ps at FF in release-1.1 (187.0 to 275.6 ps), which
 the ring's 2.25 ns budgets absorb.
