@@ -441,10 +441,12 @@ Addr    Name            Access  Reset           Fields
 0x01    ``CONTROL``     RW      0x0             bit 0 ingress enable, bit 1 egress enable
 0x02    ``ING_BUFFER``  RW      0x0             bit 0 buffer
 0x03    ``ING_BASE``    RW      0x0             bits 11:0 base (bits 3:0 ignored)
-0x04    ``ING_LINES``   RW      0x0             bits 8:0 lines (0 to 256; 0 disarms)
+0x04    ``ING_LINES``   RW      0x0             bits 8:0 lines (0 to 256; 0 disarms;
+                                                257 to 511 act as 256)
 0x05    ``EGR_BUFFER``  RW      0x0             bit 0 buffer
 0x06    ``EGR_BASE``    RW      0x0             bits 11:0 base
-0x07    ``EGR_LINES``   RW      0x0             bits 8:0 lines (0 to 256; 0 disarms)
+0x07    ``EGR_LINES``   RW      0x0             bits 8:0 lines (0 to 256; 0 disarms;
+                                                257 to 511 act as 256)
 0x08    ``EGR_ORDER``   RW      0xC0            bits 1:0 order, bits 7:4 size n (7 to 12)
 0x10    ``STATUS``      R       0x3             bit 1:0 ``lane_owned``, bit 2 ingress
                                                 armed, bit 3 egress armed, bit 4

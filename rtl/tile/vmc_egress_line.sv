@@ -151,7 +151,8 @@ module vmc_egress_line (
       remaining <= 9'd0;
       line      <= 8'd0;
     end else if (~armed) begin
-      remaining <= config_lines;
+      // A buffer holds 256 lines: counts of 257 to 511 run as 256
+      remaining <= config_lines[8] ? 9'd256 : config_lines;
       line      <= 8'd0;
     end else begin
       if (arming) begin

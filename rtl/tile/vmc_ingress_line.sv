@@ -187,7 +187,8 @@ module vmc_ingress_line (
       running   <= 1'b0;
       remaining <= 9'd0;
     end else if (~armed) begin
-      remaining <= config_lines;
+      // A buffer holds 256 lines: counts of 257 to 511 run as 256
+      remaining <= config_lines[8] ? 9'd256 : config_lines;
     end else begin
       if (arming) begin
         running <= 1'b1;
