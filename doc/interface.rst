@@ -98,7 +98,10 @@ Reset             Effect
                   values, and a running MBIST is abandoned (``BIST_STATUS`` reads idle,
                   not done). SRAM contents are kept. The ring keeps running. A frame for a
                   register of a domain in reset is answered at once with status ERROR,
-                  and an access already waiting in the crossing is answered with ERROR.
+                  and so is a frame that reaches its station up to three ``ring_clk``
+                  cycles after the domain's registers run, since the station sees the
+                  release through its synchronizer. An access already waiting in the
+                  crossing is answered with ERROR.
 ``ring_rst_n``    Every ring station returns to idle and frames on the ring are lost.
 alone             The ``clk`` domain runs on. A register access that has already reached
                   the ``clk`` side completes there, and its answer is discarded.
@@ -189,8 +192,9 @@ outside it.
 3.2 Lane requests
 -----------------
 
-A request names a buffer and a pattern (base, stride, stage, rev). Lane i
-(0 to 15) accesses sample address
+A request names a buffer and a pattern (base, stride, stage, rev). Until it
+is accepted, a lane request may change or be withdrawn. Lane i (0 to 15)
+accesses sample address
 
 ``a_i = base ^ (p(i[1:0]) << stride) ^ (p(i[3:2]) << stage)``
 
@@ -357,8 +361,9 @@ is accepted, dropped and counted in ``ING_DROPPED``. ``ing_tready`` is
 registered and may stay low while the head beat's tile has no credit, for up
 to about 1,700 cycles during an FFT, so the source must hold its beat.
 
-Egress: the beats of one line leave together, never interleaved with another
-tile's, with ``egr_tdest`` naming the tile. Lines of one tile leave in order.
+Egress: the beats of one line leave together, with ``egr_tvalid`` high from
+the first to the last, never interleaved with another tile's, with
+``egr_tdest`` naming the tile. Lines of one tile leave in order.
 The order between tiles is free. ``egr_tvalid`` and the beat fields hold
 while ``egr_tready`` is low. ``egr_tdest`` and ``egr_tlast`` steer and frame
 the stream at the receiver, so they are control outputs: reset to 0 and held
@@ -390,8 +395,9 @@ one, and OK or ERROR frames pass unchanged. Every station delays a frame by
 one ``ring_clk`` cycle. A taken request is answered by the same station with
 the frame's fields, ``data`` replaced by the read data (unchanged for a
 write) and ``status`` OK, or ERROR for an unknown address, a write to a
-read-only register, or a target domain in reset. A REQUEST that returns to the
-host with status REQUEST named no station.
+read-only register, or a target domain in reset. An ERROR answer carries the
+request's data unchanged. A REQUEST that returns to the host with status
+REQUEST named no station.
 
 Only one frame may be outstanding on the ring: the host sends the next frame
 after the previous one has returned on ``ring_out_``. A frame that passes a
@@ -423,9 +429,10 @@ Hop         Station, TILES = 8  Station, TILES = 6
 8           tile 4              --
 ==========  ==================  ==================
 
-A frame
-takes ``TILES`` + 2 ring cycles around the ring, plus the target's access
-time.
+A frame takes ``TILES`` + 2 ring cycles around the ring, from the ``ring_clk``
+edge that samples it on ``ring_in_`` to the edge at which the host samples it
+on ``ring_out_``, plus the target's access time. An answer given at once adds
+none.
 
 5.3 Tile registers
 ------------------
@@ -470,15 +477,20 @@ natural order.
 ---------------------
 
 The cluster station (hop 0) holds the MBIST controller and spine counters.
+Its registers, ``ID`` included, are in the ``clk`` domain behind the
+station's crossing, like a tile's.
 
 ======  ================  ======  ======  ========================================
 Addr    Name              Access  Reset   Fields
 ======  ================  ======  ======  ========================================
 0x00    ``ID``            R       --      0x564D4300 + ``TILES``
-0x01    ``BIST_CONTROL``  W       --      writing bit 0 = 1 starts MBIST if idle
-0x02    ``BIST_STATUS``   R       0x0     bit 0 running, bit 1 done
+0x01    ``BIST_CONTROL``  W       --      writing bit 0 = 1 starts MBIST if idle;
+                                          a read returns 0
+0x02    ``BIST_STATUS``   R       0x0     bit 0 running, bit 1 done (cleared when
+                                          a run starts)
 0x03    ``BIST_CYCLES``   R       0x0     clk cycles of the last run
-0x04    ``ING_DROPPED``   RW      0x0     beats with no tile; a write clears
+0x04    ``ING_DROPPED``   RW      0x0     beats with no tile, 16 bits, saturating
+                                          at 0xFFFF; a write clears
 ======  ================  ======  ======  ========================================
 
 6. MBIST

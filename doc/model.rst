@@ -209,7 +209,7 @@ Engine finished                     at its last SRAM access; egress beats may st
 ``ing_last``                        ends a line only; the engine still writes ``ING_LINES`` lines
 Beats while no line can be written  held in the 4-beat store
 Line counts above 256               act as 256
-``ING_BASE`` bits 3:0               stored and read back; the engine ignores them
+``ING_BASE`` bits 3:0               read 0; the engine ignores them
 Invalid ``EGR_ORDER`` fields        stored and read back; the engine reads natural order
 Rejected read latency               answered at edge 6 like an executed read
 ``bist_active``                     lane readies low from the edge at which it is sampled
