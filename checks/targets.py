@@ -29,10 +29,12 @@ TILE = "vmc_tile"
 UNCOUNTED = ("TAPCELL", "FILLER", "DECAP")
 BUFFERS = ("BUF", "INV", "HB", "CKBUF", "CKINV")
 
-# repair_timing names every buffer that it inserts for hold hold<N>, and the
-# flow inserts no other hold buffer, so a buffer or delay cell of that name
-# is a hold buffer.
-HOLD_BUFFER = re.compile(r"(^|[./])hold\d+$")
+# Hold buffers by the stage that names them: repair_timing's hold<N>, and the
+# ECO stage's hold_mend_<M>_<N>, hold_branch_<M>_<N> and, had one been kept,
+# hold_trial_<M>_<N>. A buffer or delay cell of any of these names is a hold
+# buffer.
+HOLD_BUFFER = re.compile(r"(^|[./])hold(\d+|_(mend|branch|trial)_\d+_\d*)$")
+HOLD_KINDS = ("repair", "mend", "branch", "trial")
 
 
 class Report:
@@ -87,6 +89,7 @@ def cell_figures(block):
     area = 0
     hold_area = 0
     hold_count = 0
+    hold_kinds = dict.fromkeys(HOLD_KINDS, 0)
     slvt = 0
     for inst in cells:
         master = inst.getMaster()
@@ -94,12 +97,14 @@ def cell_figures(block):
         area += size
         if master.getName().endswith("_SL"):
             slvt += 1
-        if HOLD_BUFFER.search(unescape(inst.getName())) and master.getName().startswith(BUFFERS):
+        hold = HOLD_BUFFER.search(unescape(inst.getName()))
+        if hold and master.getName().startswith(BUFFERS):
             hold_area += size
             hold_count += 1
+            hold_kinds[hold.group(3) or "repair"] += 1
     scale = block.getDbUnitsPerMicron() ** 2
     return {"cells": len(cells), "slvt": slvt, "area": area / scale,
-            "hold_area": hold_area / scale, "hold_count": hold_count}
+            "hold_area": hold_area / scale, "hold_count": hold_count, "hold_kinds": hold_kinds}
 
 
 def check_slvt(report, name, figures):
@@ -110,13 +115,17 @@ def check_slvt(report, name, figures):
 
 def check_hold_buffers(report, name, figures):
     share = 100.0 * figures["hold_area"] / figures["area"] if figures["area"] else 100.0
+    kinds = ", ".join(f"{kind} {figures['hold_kinds'][kind]}" for kind in HOLD_KINDS)
     report.judge(name, figures["area"] > 0 and share < MAX_HOLD_BUFFER_SHARE,
-                 f"{figures['hold_count']} hold buffers, {figures['hold_area']:.1f} of {figures['area']:.1f} um2 "
+                 f"{figures['hold_count']} hold buffers ({kinds}), "
+                 f"{figures['hold_area']:.1f} of {figures['area']:.1f} um2 "
                  f"({share:.2f}%), limit under {MAX_HOLD_BUFFER_SHARE:g}%")
 
 
 def sum_figures(tile, copies, spine):
-    return {key: copies * tile[key] + spine[key] for key in tile}
+    whole = {key: copies * tile[key] + spine[key] for key in tile if key != "hold_kinds"}
+    whole["hold_kinds"] = {kind: copies * tile["hold_kinds"][kind] + spine["hold_kinds"][kind] for kind in HOLD_KINDS}
+    return whole
 
 
 # -----------------------------------------------------------------------------

@@ -55,13 +55,17 @@ def swap_to_slvt(database, block, share):
 
 
 def add_hold_buffers(database, block, share):
-    """Unconnected buffers named as repair_timing names its hold buffers."""
+    """Unconnected buffers under each name that the flow gives its hold
+    buffers, a third of the share each, so that the share is missed only
+    where all three are counted."""
     master = database.findMaster("BUFx2_ASAP7_75t_R")
     size = master.getWidth() * master.getHeight()
-    count = int(share * cell_area(block) / size / (1.0 - share)) + 1
-    for index in range(count):
-        odb.dbInst_create(block, master, f"hold{900000 + index}")
-    print(f"planted: {count} hold buffers")
+    count = int(share / 3 * cell_area(block) / size / (1.0 - share)) + 1
+    names = {"repair": "hold{}", "mend": "hold_mend_{}_0", "branch": "hold_branch_{}_0"}
+    for pattern in names.values():
+        for index in range(count):
+            odb.dbInst_create(block, master, pattern.format(900000 + index))
+    print(f"planted: {3 * count} hold buffers ({', '.join(f'{kind} {count}' for kind in names)})")
 
 
 def move_pin(block, name, edge):
