@@ -69,6 +69,7 @@
       "+test=lanes +seed=2",
       "+test=streams +seed=1",
       "+test=streams +seed=2",
+      "+test=long_lines +seed=1",
       "+test=resets +seed=1 +verilator+rand+reset+2 +verilator+seed+11",
       "+test=resets +seed=2"
     ]

@@ -519,10 +519,10 @@ module vmc_cluster_tb;
       pattern_t   p;
       egress_beat beat;
       ingress_armed[t][b] = cfg_control[t][0] && cfg_ing_lines[t] != 0 && cfg_ing_buffer[t] == 1'(b);
-      ingress_lines[t][b] = int'(cfg_ing_lines[t]);
+      ingress_lines[t][b] = stream_lines(cfg_ing_lines[t]);
       ingress_base[t][b]  = {cfg_ing_base[t][11:4], 4'b0000};
       egress_armed[t][b]  = cfg_control[t][1] && cfg_egr_lines[t] != 0 && cfg_egr_buffer[t] == 1'(b);
-      egress_lines[t][b]  = int'(cfg_egr_lines[t]);
+      egress_lines[t][b]  = stream_lines(cfg_egr_lines[t]);
       if (egress_armed[t][b]) begin
         for (int k = 0; k < egress_lines[t][b]; k++) begin
           p = egress_line(1'(b), cfg_egr_base[t], cfg_egr_order[t], k);
@@ -2335,6 +2335,97 @@ module vmc_cluster_tb;
     endtask
 
     // ========================================================================
+    // Test: line counts past one buffer
+    // ========================================================================
+
+    // An engine that still waits for lines fails here, not at the watchdog.
+    // The release reaches the pins and the model three cycles after it is asked for.
+    task wait_buffer_home(input int t, input int b, input int limit, output bit home);
+      wait_cycles(3);
+      for (int waited = 0; waited < limit && !core_owned[t][b]; waited++)
+        @(negedge clk);
+      home = core_owned[t][b];
+      if (!home)
+        fail($sformatf("tile %0d: buffer %0d not back %0d cycles after its release", t, b, limit));
+    endtask
+
+    task check_egress_beats(input int since, input int lines);
+      wait_streams_done();
+      wait_cycles(40);
+      if (egress_beats - since != 4 * BUFFER_LINES)
+        fail($sformatf("tile 0: %0d egress beats for EGR_LINES %0d, %0d expected", egress_beats - since, lines,
+                       4 * BUFFER_LINES));
+      tile_expect(0, T_EGR_LINES, 32'(lines));
+    endtask
+
+    task test_long_lines();
+      int          beats_before;
+      bit          home;
+      logic [31:0] data;
+      start_up();
+      queue_buffer_writes(0, 0, 256);
+      queue_buffer_writes(0, 1, 256);
+      wait_lanes_idle();
+
+      // Egress of 257 lines from buffer A in the order at reset
+      tile_write(0, T_CONTROL,    32'h2);
+      tile_write(0, T_EGR_BUFFER, 32'h0);
+      tile_write(0, T_EGR_BASE,   32'h0);
+      tile_write(0, T_EGR_LINES,  32'd257);
+      beats_before = egress_beats;
+      release_buffers(0, 2'b01);
+      wait_buffer_home(0, 0, 8000, home);
+      check_egress_beats(beats_before, 257);
+      check_stream_counts(0);
+
+      // Ingress of 300 lines into buffer B, two more lines following
+      tile_write(0, T_CONTROL,    32'h1);
+      tile_write(0, T_ING_BUFFER, 32'h1);
+      tile_write(0, T_ING_BASE,   32'h0);
+      tile_write(0, T_ING_LINES,  32'd300);
+      release_buffers(0, 2'b10);
+      feed_ingress(0, 4 * (BUFFER_LINES + 2), 0);
+      wait_buffer_home(0, 1, 8000, home);
+      if (!home)
+        return;
+      wait_cycles(40);
+      queue_buffer_reads(0, 1, 12'h000, 256);
+      wait_lanes_idle();
+      tile_expect(0, T_ING_LINES, 32'd300);
+      check_stream_counts(0);
+
+      // The two lines wait for the next command
+      tile_write(0, T_ING_BASE,  32'h800);
+      tile_write(0, T_ING_LINES, 32'd2);
+      release_buffers(0, 2'b10);
+      wait_buffer_home(0, 1, 8000, home);
+      if (!home)
+        return;
+      if (ingress_source.size() != 0 || ingress_fifo[0].size() != 0)
+        fail($sformatf("tile 0: %0d ingress beats left after the next command",
+                       ingress_source.size() + ingress_fifo[0].size()));
+      check_stream_counts(0);
+
+      // Buffer B read back by a bit-reversed egress of 511 lines
+      egress_ready_percent = 60;
+      tile_write(0, T_CONTROL,    32'h2);
+      tile_write(0, T_EGR_BUFFER, 32'h1);
+      tile_write(0, T_EGR_BASE,   random32() & 32'hFFF);
+      tile_write(0, T_EGR_LINES,  32'd511);
+      tile_write(0, T_EGR_ORDER,  32'hC2);
+      beats_before = egress_beats;
+      release_buffers(0, 2'b10);
+      wait_buffer_home(0, 1, 8000, home);
+      check_egress_beats(beats_before, 511);
+      egress_ready_percent = 100;
+      check_stream_counts(0);
+      check_counters(0);
+      cluster_read(C_ING_DROPPED, data);
+      if (data != 0)
+        fail($sformatf("ING_DROPPED %0d with every tdest naming a tile", data));
+    endtask
+
+    // ========================================================================
     // Test: resets
     // ========================================================================
 
@@ -2850,6 +2941,7 @@ module vmc_cluster_tb;
       "ring":        bench.test_ring();
       "lanes":       bench.test_lanes();
       "streams":     bench.test_streams();
+      "long_lines":  bench.test_long_lines();
       "resets":      bench.test_resets();
       default:       fail($sformatf("unknown test %s", test_name));
     endcase

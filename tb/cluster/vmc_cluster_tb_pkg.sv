@@ -9,12 +9,13 @@ package vmc_cluster_tb_pkg;
   // Sizes and codes
   // ==========================================================================
 
-  localparam int TILES   = 8;
-  localparam int SAMPLES = 4096;
-  localparam int LANES   = 16;
-  localparam int CREDITS = 8;
-  localparam int L_RD    = 6;
-  localparam int STATIONS = TILES + 1;
+  localparam int TILES        = 8;
+  localparam int SAMPLES      = 4096;
+  localparam int LANES        = 16;
+  localparam int CREDITS      = 8;
+  localparam int L_RD         = 6;
+  localparam int STATIONS     = TILES + 1;
+  localparam int BUFFER_LINES = 256;
 
   localparam logic [1:0] ST_REQUEST = 2'd0;
   localparam logic [1:0] ST_OK      = 2'd1;
@@ -146,6 +147,15 @@ package vmc_cluster_tb_pkg;
     bank[2] = f[2] ^ f[3];
     bank[3] = f[3];
     return int'(bank);
+  endfunction
+
+  // ==========================================================================
+  // Stream line counts
+  // ==========================================================================
+
+  // Counts of 257 to 511 act as a whole buffer
+  function automatic int stream_lines(logic [8:0] count);
+    return count > 9'(BUFFER_LINES) ? BUFFER_LINES : int'(count);
   endfunction
 
   // ==========================================================================

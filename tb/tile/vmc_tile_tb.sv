@@ -515,12 +515,12 @@ module vmc_tile_tb;
       ingress_armed        = 1'b1;
       ingress_armed_buffer = 1'(buffer);
       ingress_armed_base   = config_value[REG_ING_BASE][11:0];
-      ingress_armed_lines  = int'(config_value[REG_ING_LINES][8:0]);
+      ingress_armed_lines  = stream_lines(config_value[REG_ING_LINES][8:0]);
     end
     if (egress_enabled) begin
       egress_armed        = 1'b1;
       egress_armed_buffer = 1'(buffer);
-      egress_armed_lines  = int'(config_value[REG_EGR_LINES][8:0]);
+      egress_armed_lines  = stream_lines(config_value[REG_EGR_LINES][8:0]);
       for (int line = 0; line < egress_armed_lines; line++) begin
         pattern = egress_line(config_value[REG_EGR_ORDER], config_value[REG_EGR_BASE][11:0], 1'(buffer), line);
         for (int beat_index = 0; beat_index < 4; beat_index++) begin
@@ -1943,6 +1943,17 @@ module vmc_tile_tb;
     wait_owned(buffer);
   endtask
 
+  task automatic run_long_egress(input logic buffer, input logic [11:0] base, input int lines,
+                                 input logic [7:0] order);
+    longint beats_before;
+    beats_before = egress_beats_seen;
+    run_egress(buffer, base, lines, order);
+    wait_edges(40);
+    if (egress_beats_seen - beats_before != 4 * BUFFER_LINES)
+      fail($sformatf("%0d egress beats for EGR_LINES %0d", egress_beats_seen - beats_before, lines));
+    register_check(REG_EGR_LINES);
+  endtask
+
   task automatic test_streams();
     longint release_edge;
     longint window_start;
@@ -2155,7 +2166,54 @@ module vmc_tile_tb;
     wait_lane_idle();
     check_counters_quiet();
     if (ingress_credits_returned != ingress_beats_in_lines)
+      fail("ingress credits missing after the zero line counts");
+
+    // Egress counts past 256 send the buffer once
+    fill_buffer(1'b0);
+    fill_buffer(1'b1);
+    wait_lane_idle();
+    run_long_egress(1'b0, 12'h000, 257, 8'hC0);
+    check_counters_quiet();
+
+    // Ingress of 511 lines fills the buffer once. The line sent after it
+    // waits in the tile, without a credit, for the next command.
+    register_write(REG_CONTROL, 32'h1);
+    configure_ingress(1'b1, 12'h000, 511);
+    release_edge = upcoming(3);
+    release_buffers(2'b10, release_edge);
+    for (int line = 0; line <= BUFFER_LINES; line++)
+      queue_ingress_line(4, 1'b0, release_edge + 1);
+    wait_until_edge(release_edge);
+    wait_owned(1, 8000);
+    if (!core_owns[1])
+      return;
+    wait_edges(40);
+    if (ingress_send_queue.size() != 0)
+      fail($sformatf("%0d ingress beats not taken after the buffer came back", ingress_send_queue.size()));
+    if (ingress_beats_in_lines - ingress_credits_returned != 4)
+      fail($sformatf("%0d ingress beats without a credit, 4 expected",
+                     ingress_beats_in_lines - ingress_credits_returned));
+    read_buffer(1'b1);
+    wait_lane_idle();
+    register_check(REG_ING_LINES);
+    check_counters_quiet();
+
+    // The held line is the next command's first
+    configure_ingress(1'b1, 12'h800, 1);
+    release_edge = upcoming(3);
+    release_buffers(2'b10, release_edge);
+    wait_until_edge(release_edge);
+    wait_owned(1);
+    wait_edges(10);
+    read_buffer(1'b1);
+    wait_lane_idle();
+    check_counters_quiet();
+    if (ingress_credits_returned != ingress_beats_in_lines)
       fail("ingress credits missing at the end");
+
+    // The ingress lines read back by the egress engine, bit-reversed
+    run_long_egress(1'b1, 12'($urandom), 384, 8'hC2);
+    check_counters_quiet();
   endtask
 
   // ==========================================================================

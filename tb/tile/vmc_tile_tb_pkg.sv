@@ -202,6 +202,17 @@ package vmc_tile_tb_pkg;
   endfunction
 
   // ==========================================================================
+  // Stream engines
+  // ==========================================================================
+
+  localparam int BUFFER_LINES = 256;
+
+  // Counts of 257 to 511 act as a whole buffer
+  function automatic int stream_lines(logic [8:0] count);
+    return count > 9'(BUFFER_LINES) ? BUFFER_LINES : int'(count);
+  endfunction
+
+  // ==========================================================================
   // Workload arithmetic
   // ==========================================================================
 
