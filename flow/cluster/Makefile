@@ -122,7 +122,7 @@ eco: route
 	fi
 
 # Fill, the final report and the GDS with the tiles' own merged in
-final:
+final: eco
 	$(ORFS) finish
 
 gds: final

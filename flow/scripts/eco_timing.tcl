@@ -358,10 +358,11 @@ utl::info FLW 945 "$neighbours nets of neighbouring cells routed again too"
 # The router of an ECO computes access points only for the cells of the
 # nets that it routes, and stops when a later pass rips up a net of another
 # cell: the cluster's stage of cluster-route-6 stopped so twice, in its
-# third pass, on pins of untouched nets beside the repair (DRT-1231). Where
-# the repair touches thousands of nets, as the cluster's does, every routed
-# net is routed again on its global route instead (ECO_REROUTE_ALL), which
-# computes the access of every pin first and takes about as long.
+# third pass, on pins of untouched nets beside the repair (DRT-1231), and
+# the tile's stopped so in its first pass on the scan enable pin of an
+# untouched flop. Both levels therefore route every routed net again on its
+# global route (ECO_REROUTE_ALL), which computes the access of every pin
+# first and takes about as long.
 if {[info exists ::env(ECO_REROUTE_ALL)] && $::env(ECO_REROUTE_ALL)} {
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue

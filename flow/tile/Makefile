@@ -70,7 +70,7 @@ grt:
 route:
 	$(ORFS) route
 
-final:
+final: eco
 	$(ORFS) final
 
 # Setup and hold repair on the extracted routed database, once for each
@@ -89,6 +89,7 @@ eco: route
 	  $(ORFS) ECO_STEP=repair ECO_SDC_FILE=$(ROOT)/constraints/vmc_tile_func.sdc ECO_V1_CUTS=$(WORK)/results/5_2_route_v1.txt \
 	    ECO_MEND_BUFFER=BUFx2_ASAP7_75t_R ECO_MEND_LIMIT=4 \
 	    ECO_BRANCH_HOLD_PORTS="lane_rsp_ready lane_rd_valid" ECO_BRANCH_HOLD_EXTRA=50 ECO_BRANCH_HOLD_LIMIT=8 \
+	    ECO_REROUTE_ALL=1 \
 	    RUN_SCRIPT=$(ROOT)/flow/scripts/eco_timing.tcl RUN_LOG_NAME_STEM=5_2_route_eco_timing run && \
 	  cd $(ROOT) && openroad -exit -no_init -python flow/scripts/v1_corner_scan.py \
 	    $(WORK)/results/5_2_route.odb $(WORK)/results/5_2_route_eco_v1.txt && \
