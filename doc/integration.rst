@@ -21,9 +21,9 @@ cluster's buffers on the lane ports sit in a strip of rows along the north
 and south edges, so each core must stand against the lane edge of its tile.
 
 The main figures are given in the following table. A figure marked with a
-run was measured in that run; release-1.0 and release-1.1 are the runs of
+run was measured in that run; release-1.0 to release-1.3 are the runs of
 ``make signoff`` from a clean checkout that the project's run records
-describe (the outline, pins and tile places are the same in both).
+describe (the outline and the pin counts are the same in all four).
 
 ==============================  ===============================================  ===============
 Item                            Value                                            Run
@@ -38,7 +38,7 @@ Tile                            179.28 x 181.71 um, 32,577 um2                  
 Tile pitch, channels            189.216 um, 9.936 um                             release-1.0
 Spine, lane strips              39.69 um, 6.21 um                                release-1.0
 Signal pins                     9,562                                            release-1.0
-Placed cells                    410,242 with the tiles, 43,442 in the spine      release-1.1
+Placed cells                    415,090 with the tiles, 45,522 in the spine      release-1.3
 MBIST run                       5,151 cycles, 256 SRAMs, none failing            release-1.0
 ==============================  ===============================================  ===============
 
@@ -130,12 +130,12 @@ sign-off measured.
 =================================  ==========  ==============================  ===============
 Item                               Limit       Measured                        Run
 =================================  ==========  ==============================  ===============
-Drop in the tile grid              1.0%        VDD 0.633%, VSS 0.443%          release-1.1
-Drop in the cluster grid           2.0%        VDD 0.691%, VSS 0.634%          release-1.1
-Drop of both levels, worst rails   3%          1.32%                           release-1.1
-Tile power                         --          194.5 mW, of which 163.5 mW     release-1.0
+Drop in the tile grid              1.0%        VDD 0.617%, VSS 0.547%          release-1.3
+Drop in the cluster grid           2.0%        VDD 0.590%, VSS 0.662%          release-1.3
+Drop of both levels, worst rails   3%          1.28%                           release-1.3
+Tile power                         --          194.6 mW, of which 163.5 mW     release-1.3
                                                the SRAMs' Liberty
-Cluster power                      --          1,565.5 mW                      release-1.1
+Cluster power                      --          1,567.7 mW                      release-1.3
 =================================  ==========  ==============================  ===============
 
 4. Clocks
@@ -159,10 +159,10 @@ table, as sign-off's clocks check reads it with extracted parasitics.
 ============  ===================  ========  ========  ========  ===============
 Clock         Level                SS        TT        FF        Run
 ============  ===================  ========  ========  ========  ===============
-``clk``       cluster              540.7 ps  446.6 ps  397.4 ps  release-1.2
-``ring_clk``  cluster              327.1 ps  250.5 ps  213.1 ps  release-1.2
-``clk``       tile                 261.2 ps  218.2 ps  197.4 ps  release-1.2
-``ring_clk``  tile                 62.2 ps   48.1 ps   41.1 ps   release-1.2
+``clk``       cluster              560.3 ps  460.1 ps  407.8 ps  release-1.3
+``ring_clk``  cluster              334.8 ps  255.5 ps  216.8 ps  release-1.3
+``clk``       tile                 261.8 ps  218.9 ps  198.2 ps  release-1.3
+``ring_clk``  tile                 64.6 ps   50.0 ps   42.9 ps   release-1.3
 ============  ===================  ========  ========  ========  ===============
 
 In scan shift the chip's clock controller drives the 200 MHz shift clock
@@ -400,28 +400,34 @@ the three SPEF files of a level carry the same extraction.
 11. Open items
 ==============
 
-The design is not signed off. In release-1.2, one ``make signoff`` from a
-clean checkout, the tile's sign-off reads SIGNOFF PASS and the cluster's,
-on that tile's views, reads SIGNOFF OPEN, on the LVS wells item alone.
-Flat timing of both levels passes in every mode. The open items are given
-in the following table. Timing figures are sign-off's or the flat run's,
-with extracted parasitics. The project's own wells check finds every well
-at a tap of its own level, so the LVS item stands as a tool row.
+The design is not signed off. In release-1.3, the layout run of the
+line-count limit, the tile's sign-off reads SIGNOFF PASS and the
+cluster's, on that tile's views, passes every check but the LVS wells
+item, which stays open as a tool row, and the record, whose figures were
+taken from this run. The open items are given in the following table.
+Timing figures are sign-off's or the flat run's, with extracted
+parasitics. The project's own wells check finds every well at a tap of its
+own level, so the LVS item stands as a tool row.
 
 =====================  ==================================================  ==========  ===============
 Item                   Figure                                              Limit       Run
 =====================  ==================================================  ==========  ===============
-Cluster LVS wells      9,624 n-wells read without a tap, all inside the    tool row    release-1.2
+Cluster LVS wells      9,760 n-wells read without a tap, all inside the    tool row    release-1.3
                        tiles, whose taps the check does not look into
-Port registers, flat   14 of 13,670 outside 45 ps of the mean at SS,       45 ps       release-1.2
-                       worst 50.3 ps early, lane-port head gates of
-                       tiles 0, 1, 4 and 5
-Tile port budgets      the cluster exceeds 5,155 of 10,942 tile pin        budgets     release-1.2
-                       budgets at SS and 5,200 of 11,210 at FF in func,    of the
+Flat hold at FF        func and mbist: -4.6 ps on four egress buffer       >= 0        release-1.3
+                       entries fed by the tiles' ``egr_data`` registers;
+                       shift: -0.7 ps on two ingress skid registers from
+                       ``ing_tvalid``; the cluster's sign-off on the
+                       tile's views reads +5.9 ps
+Port registers, flat   6 of 13,670 outside 45 ps of the mean at SS,        45 ps       release-1.3
+                       worst 49.7 ps early, lane-port head gates of
+                       tiles 1, 2, 5 and 6
+Tile port budgets      the cluster exceeds 5,313 of 10,801 tile pin        budgets     release-1.3
+                       budgets at SS and 5,742 of 10,744 at FF in func,    of the
                        all on inputs; every output budget holds            tile
-Tile insertion         261.2 ps at SS                                      200 ps      release-1.2
-Cluster latency        latest register 589.0 ps at SS, spine 557.4 ps      450 ps      release-1.2
-Spine hold buffers     10.03% of the spine's cell area (9,774 buffers)     under 10%   release-1.2
+Tile insertion         261.8 ps at SS                                      200 ps      release-1.3
+Cluster latency        latest register 611.0 ps at SS, a spine egress      450 ps      release-1.3
+                       buffer entry; tile registers up to 581.4 ps
 =====================  ==================================================  ==========  ===============
 
 The cluster's DRC deck ran on 647 of its 3,234 windows and the tile's on 69

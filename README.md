@@ -10,7 +10,7 @@ ingress and egress, the register ring and the MBIST controller.
 
 ![Cluster after detailed routing](runs/vmc_cluster_routed.png)
 
-The picture shows the cluster of release-1.2 after detailed routing,
+The picture shows the cluster of release-1.3 after detailed routing,
 drawn by `flow/scripts/cluster_image.py` from its final database: the eight
 hardened tiles (dark) in two rows of four, the spine between the rows with
 its routed wires, the lane strips along the north and south edges and the
@@ -19,64 +19,71 @@ channels between the tiles. The tile's own picture, of the same run, is
 
 ## Status
 
-**The design is not signed off.** release-1.2 (`runs/release-1.2.rst`) is
-one `make signoff` from a clean checkout of commit 3af2242 with an empty
-`build/`. In it `vmc_tile` reads SIGNOFF PASS (29 checks passed; setup
-+50.8 ps at SS, hold +8.5 ps at FF), and `vmc_cluster`, on that tile's
-views and GDS, reads SIGNOFF OPEN: 29 passed, open only `lvs`, a `tool:`
-row whose stand-in, `make wells`, passes (setup +24.6 ps at SS, hold
-+3.1 ps at FF). Flat timing of both levels passes in every mode. The own
-checks that `signoff` does not make fail on the flat port-register window,
-the tile port budgets, both clock-latency caps and the spine's hold
-buffers, as listed below.
+**The design is not signed off.** release-1.3 (`runs/release-1.3.rst`) is
+the layout run of the RTL of commit 2f8cd5b, one `make signoff` from a
+clean checkout with an empty `build/`, started again at commit f45b620
+after the tile's ECO stage stopped on a router error, and with its third
+phase resumed by its steps. In it `vmc_tile` reads SIGNOFF PASS (29 checks
+passed; setup +70.5 ps at SS, hold +7.4 ps at FF). `vmc_cluster`, on that
+tile's views and GDS, passes 28 checks with setup +9.7 ps at SS and hold
++5.9 ps at FF; its `lvs` stays open on a `tool:` row whose stand-in,
+`make wells`, passes, and its record check failed against the figures of
+cluster-route-12 (cell area and wire length moved by more than 2%), so
+its figures were recorded from this run. That recording run of the
+cluster's sign-off reads SIGNOFF OPEN, on `lvs` alone.
 
-release-1.2 is the first whole run with the tile's derate in the setup
-and hold arcs of its views (`runs/cluster-route-10.rst`) and the tile's
-branch hold on `lane_rsp_ready` and `lane_rd_valid`
-(`runs/tile-route-12.rst`). With the derate seen from the tree on, the
-cluster's ECO stage found hold 0.8 ps short where release-1.1's found
-12.2 ps, and its flat setup miss on the lane inputs (-13.6 ps in
-release-1.1) is gone.
+The own checks that `signoff` does not make fail on flat hold at FF
+(-4.6 ps on four tile-to-spine endpoints, -0.7 ps on two spine endpoints
+in shift), the flat port-register window, the tile port budgets and both
+clock-latency caps, as listed below. Every hold-buffer share passes with
+the buffers of every stage counted (tile 4.77%, spine 8.95%, cluster with
+its tiles 5.22%).
 
 The open items, each with its row in `signoff/pending`:
 
 | Item | Figure | Limit | Run |
 |---|---|---|---|
-| Cluster LVS wells | `tool:` row: the check reads 9,624 n-wells inside the tiles without the tiles' taps; `make wells` stands in and passes (1,453 tile wells, 3,488 cluster wells) | -- | release-1.2 |
-| Port registers, flat | 14 of 13,670 outside the window at SS, worst 50.3 ps early, all lane-port head gates of tiles 0, 1, 4 and 5, whose `clk` pins the routed tree reaches 10 to 19 ps before the other four; FF passes | 45 ps | release-1.2 |
-| Tile port budgets | the cluster exceeds 5,155 of 10,942 tile pin budgets at SS and 5,200 of 11,210 at FF in func, all on inputs | the tile's budgets | release-1.2 |
-| Tile insertion | 261.2 ps at SS (80.0 ps of it up to the tree roots, 46 ps in the 88 um port net); wide M5 and M6 wires at the layers' table widths took the mean 19.1 ps earlier in tile-route-11 but left the egress port registers 60 ps after it, so they stay off | 200 ps | release-1.2 |
-| Clock latency | latest register 589.0 ps at SS (tile registers behind `gen_tile[6]`; spine 557.4 ps) | 450 ps | release-1.2 |
-| Spine hold buffers | 9,774, 10.03% of the spine's cell area, 8,417 of them from the tree step, which now sees the views' derated hold arcs; tile 4.38%, cluster with its tiles 5.00%; the HB4xp67 delay cell saved 13% of the ECO stage's hold area and left hold short (`runs/cluster-route-13.rst`) | under 10% | release-1.2 |
+| Cluster LVS wells | `tool:` row: the check reads 9,760 n-wells inside the tiles without the tiles' taps; `make wells` stands in and passes (1,453 tile wells, 3,488 cluster wells) | -- | release-1.3 |
+| Flat hold at FF | func and mbist: four egress buffer entries fed by the tiles' `egr_data` registers, worst -4.6 ps (tile 5 `egr_data[20]`), where the cluster's sign-off times the same path through the tile's fast view at +5.9 ps; shift: two ingress skid registers from `ing_tvalid`, worst -0.7 ps; setup and SS pass | >= 0 | release-1.3 |
+| Port registers, flat | 6 of 13,670 outside the window at SS, worst 49.7 ps early, lane-port head gates of tiles 1, 2, 5 and 6; FF passes | 45 ps | release-1.3 |
+| Tile port budgets | the cluster exceeds 5,313 of 10,801 tile pin budgets at SS and 5,742 of 10,744 at FF in func, all on inputs | the tile's budgets | release-1.3 |
+| Tile insertion | 261.8 ps at SS (in release-1.2, 80.0 ps of 261.2 ps up to the tree roots and 46 ps in the 88 um port net); wide M5 and M6 wires at the layers' table widths took the mean 19.1 ps earlier in tile-route-11 but left the egress port registers 60 ps after it, so they stay off | 200 ps | release-1.3 |
+| Clock latency | latest register 611.0 ps at SS, a spine egress buffer entry behind its gated tree; tile registers up to 581.4 ps | 450 ps | release-1.3 |
 
 The RTL is frozen at commit a058eca. Since then, an RTL change needs a
 reason from a report, a review or a failing test. The RTL of commit
-f18819a gives the lane port one head-select register for each lane word
-(setup of tile-route-5) and resets `egr_tdest` and `egr_tlast` (four-state
-run). The last changes before the freeze registered the stream engines'
-arming (the `lane_release` path of tile-place-4), kept the register copies
-that synthesis had merged, and gave the spine 24 scan chains, since its
-6,818 flops need at least 18 of 400.
+2f8cd5b loads the stream engines' line counters with 256 where a count of
+257 to 511 is configured, so that a stream never wraps over its 256-line
+buffer; the tile's `streams` and the cluster's `long_lines` bench runs
+fail without it. The RTL of commit f18819a gives the lane port one
+head-select register for each lane word (setup of tile-route-5) and
+resets `egr_tdest` and `egr_tlast` (four-state run). The last changes
+before the freeze registered the stream engines' arming (the
+`lane_release` path of tile-place-4), kept the register copies that
+synthesis had merged, and gave the spine 24 scan chains, since its 6,818
+flops need at least 18 of 400. No ECO patch or metal change was made
+for the line-count change: it was taken through a new layout run.
 
 ## Targets and results
 
-Every figure below comes from release-1.2 (commit 3af2242, `make signoff`
-from a clean checkout), read from its sign-off reports or its own checks.
-Timing is with extracted parasitics.
+Every figure below comes from release-1.3 (RTL of commit 2f8cd5b, flow
+of commit f45b620, `make signoff` from a clean checkout), read from its
+sign-off reports or its own checks. Timing is with extracted parasitics.
 
-| Target | Limit | Measured in release-1.2 | From |
+| Target | Limit | Measured in release-1.3 | From |
 |---|---|---|---|
-| Tile setup at SS with 5% OCV | 904.2 ps, WNS >= 0 | +50.8 ps | tile sign-off, slack |
-| Tile hold at FF | >= 0 | +8.5 ps | tile sign-off, slack |
-| Cluster setup at SS | WNS >= 0 | +24.6 ps (on the tile's views) | cluster sign-off, slack |
-| Cluster hold at FF | >= 0 | +3.1 ps | cluster sign-off, slack |
-| Flat timing across both levels | met in all modes | met: setup +21.6 ps at SS, hold +2.7 ps at FF in func and mbist; tile to spine setup +184.3 ps, hold +17.3 ps at SS and +2.7 ps at FF; shift met | `make flat-timing` |
-| Tile port budgets | the tile's budgets | the cluster exceeds 5,155 of 10,942 tile pin budgets at SS and 5,200 of 11,210 at FF in func, all on inputs | `make tile-budgets` |
-| Tile insertion delay | at most 200 ps | 261.2 ps at SS, 218.2 at TT, 197.4 at FF (mean register arrival) | tile sign-off, clocks; `make targets` |
-| Clock latency from `clk` | at most 450 ps to any register | 589.0 ps at SS (tile registers behind `gen_tile[6]`; spine 557.4 ps) | `make targets` |
-| Tile clock slew | at most 60 ps at TT | 42.4 ps | tile sign-off, clocks |
-| Tile port registers | within 45.2 ps of the mean | 23.3 ps at SS, none of 1,953 over | tile sign-off, clocks |
-| Port registers at the cluster | within 45 ps of the mean | 14 of 13,670 outside at SS (worst 50.3 ps early); none at FF | `make port-arrivals` |
+| Tile setup at SS with 5% OCV | 904.2 ps, WNS >= 0 | +70.5 ps | tile sign-off, slack |
+| Tile hold at FF | >= 0 | +7.4 ps | tile sign-off, slack |
+| Cluster setup at SS | WNS >= 0 | +9.7 ps (on the tile's views) | cluster sign-off, slack |
+| Cluster hold at FF | >= 0 | +5.9 ps (on the tile's views) | cluster sign-off, slack |
+| Flat timing across both levels | met in all modes | **missed**: hold at FF -4.6 ps in func and mbist (tile to spine, four endpoints) and -0.7 ps in shift (two spine endpoints); setup met in every mode (worst +17.8 ps at SS), hold at SS met (+12.8 ps) | `make flat-timing` |
+| Tile port budgets | the tile's budgets | the cluster exceeds 5,313 of 10,801 tile pin budgets at SS and 5,742 of 10,744 at FF in func, all on inputs | `make tile-budgets` |
+| Tile insertion delay | at most 200 ps | 261.8 ps at SS, 218.9 at TT, 198.2 at FF (mean register arrival) | tile sign-off, clocks; `make targets` |
+| Clock latency from `clk` | at most 450 ps to any register | 611.0 ps at SS (a spine egress buffer entry; tile registers up to 581.4 ps) | `make targets` |
+| Tile clock slew | at most 60 ps at TT | 51.9 ps | tile sign-off, clocks |
+| Tile port registers | within 45.2 ps of the mean | 37.2 ps at SS, none of 1,958 over | tile sign-off, clocks |
+| Port registers at the cluster | within 45 ps of the mean | 6 of 13,670 outside at SS (worst 49.7 ps early); none at FF | `make port-arrivals` |
+| Stream line counts | 257 to 511 act as 256 | 256 lines sent or written for counts of 257, 300, 384 and 511, `egr_tlast` on line 255, the buffer returned after it | benches, `streams` and `long_lines` |
 | Read latency | at most 7 cycles | 6 at the tile and at the cluster pins | benches, workload |
 | Write readable after | at most 5 cycles | 1 | benches, workload |
 | 4096-point radix-4 FFT | at most 1,614 cycles | 1,584 (cluster), 1,590 (tile) | benches, workload |
@@ -91,15 +98,15 @@ Timing is with extracted parasitics.
 | Tile utilization | 56% | 58.7% | `make targets` |
 | Outline | about 2:1; at most 34,000 um2 (tile) and 331,000 um2 (cluster) | cluster 767.2 x 415.5 um (318,808 um2, 1.85:1); tile 179.28 x 181.71 um (32,577 um2) | sign-off goals, `make targets` |
 | Plain channels between tiles | at most 10 um | 9.936 um | `make targets` |
-| SLVT share | at most 35% of cells | 9.2% (tile), 8.1% (spine), 9.1% (cluster with its tiles) | `make targets` |
+| SLVT share | at most 35% of cells | 9.7% (tile), 8.7% (spine), 9.6% (cluster with its tiles) | `make targets` |
 | Scan chains | at most 400 flops | 280 chains of 98 to 324 flops | `make targets` |
-| Hold buffers | under 10% of cell area | 4.38% (tile), 10.03% (spine, over), 5.00% (cluster with its tiles) | `make targets` |
-| Size | about 204,000 placed cells | 414,095 placed cells with the tiles' (8 x 45,904 in the tile, 46,863 in the spine) | sign-off size, `make targets` |
-| Static IR drop | 1.0% tile, 2.0% cluster, 3% in all | tile VDD 0.634%, VSS 0.443%; cluster VDD 0.556%, VSS 0.713%; 1.35% in all | sign-off ir, `make targets` |
-| Clock slew and port skew at the cluster | 60 ps, 45.2 ps | 51.5 ps, 14.0 ps | cluster sign-off, clocks |
+| Hold buffers, every stage's | under 10% of cell area | 4.77% (tile: 4,716 from repair, 18 from the branch hold), 8.95% (spine: 8,563 from repair), 5.22% (cluster with its tiles) | `make targets` |
+| Size | about 204,000 placed cells | 415,090 placed cells with the tiles' (8 x 46,196 in the tile, 45,522 in the spine) | sign-off size, `make targets` |
+| Static IR drop | 1.0% tile, 2.0% cluster, 3% in all | tile VDD 0.617%, VSS 0.547%; cluster VDD 0.590%, VSS 0.662%; 1.28% in all | sign-off ir, `make targets` |
+| Clock slew and port skew at the cluster | 60 ps, 45.2 ps | 40.7 ps, 16.7 ps | cluster sign-off, clocks |
 | DRC | no marker | none in the tile (69 of 342 windows) or the cluster (647 of 3,234 windows) | sign-off drc |
-| Power | -- | tile 194.4 mW at TT on the workload; cluster 1,566 mW | sign-off power |
-| Sign-off | SIGNOFF PASS on both levels | tile PASS; cluster OPEN on the lvs `tool:` row alone (see Status) | `make signoff` |
+| Power | -- | tile 194.6 mW at TT on the workload; cluster 1,567.7 mW | sign-off power |
+| Sign-off | SIGNOFF PASS on both levels | tile PASS; cluster OPEN on the lvs `tool:` row alone in the recording run, FAIL on the stale record before it (see Status) | `make signoff` |
 
 ## Building
 
@@ -122,7 +129,7 @@ numpy. `build/` holds every output and is never committed.
 | `make targets`, `make flat-timing`, `make port-arrivals`, `make tile-budgets`, `make wells` | the targets that `signoff` does not measure (the clock-latency caps among them), timing of both levels flat, the port registers' clock arrivals, each tile pin's budget against what the cluster gives it, and each level's n-wells against its own taps (checks/README.rst) |
 | `make views` | both levels' hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC of each mode) from the final databases, and the cluster's read back (views/README.rst) |
 | `make own-checks-cases` | each own check run on its bad input, which it must fail |
-| `make signoff` | every level from a clean checkout to GDS, `signoff run` on each, the views and the own checks with their bad inputs, in four phases: (1) model, function and the tile flow; (2) the tile's sign-off beside the cluster flow; (3) the cluster's sign-off beside the views and the own checks; (4) the targets, which read both sign-off reports. Every phase runs even after a failure, and the target fails if any step did. `NUM_CORES` sets the flows' threads, `JOBS` and `CLUSTER_JOBS` the sign-off's, and `SIGNOFF_STEPS` (3) how many steps of a phase run side by side; release-1.2 ran `make signoff NUM_CORES=11 JOBS=4 CLUSTER_JOBS=12 SIGNOFF_STEPS=5` on 15 cores in 4 hours 56 minutes, where five steps of phase 3 (the four sessions of `tile-budgets` among them) came within 2.5 GB of the machine's 47 GB, so one of those sessions was held for some minutes (`runs/release-1.2.rst`, section 7) |
+| `make signoff` | every level from a clean checkout to GDS, `signoff run` on each, the views and the own checks with their bad inputs, in four phases: (1) model, function and the tile flow; (2) the tile's sign-off beside the cluster flow; (3) the cluster's sign-off beside the views and the own checks; (4) the targets, which read both sign-off reports. Every phase runs even after a failure, and the target fails if any step did. `NUM_CORES` sets the flows' threads, `JOBS` and `CLUSTER_JOBS` the sign-off's, and `SIGNOFF_STEPS` (3) how many steps of a phase run side by side; release-1.2 ran `make signoff NUM_CORES=11 JOBS=4 CLUSTER_JOBS=12 SIGNOFF_STEPS=5` on 15 cores in 4 hours 56 minutes, where five steps of phase 3 (the four sessions of `tile-budgets` among them) came within 2.5 GB of the machine's 47 GB, so one of those sessions was held for some minutes (`runs/release-1.2.rst`, section 7); release-1.3's four phases took 43, 202, 64 and 1 minutes with the same variables, and one reading of the memory in phase 3 found 4 GB of the 47 GB available (`runs/release-1.3.rst`) |
 | `make ci` | what CI runs: model, function, tile-early and cluster-early, the function runs beside the tile flow |
 
 CI runs `.ci/run`, which calls `make ci`.
