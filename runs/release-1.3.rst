@@ -353,9 +353,16 @@ the spine's mean arrival at FF (407.8 ps, sign-off). The cluster's
 sign-off, timing the same path through the tile's fast view, finds
 +5.9 ps, so the view gives it 10.5 ps more hold slack than the flat
 netlist with both levels' parasitics; in release-1.2 the two worst hold
-figures stood within 0.4 ps (+3.1 and +2.7 ps). Where the 10.5 ps come
-from (the view's output arc, the clock pin's slew or the common clock path)
-was not traced in this run. The shift misses are spine paths from the ``ing_tvalid`` input,
+figures stood within 0.4 ps (+3.1 and +2.7 ps). Both reach the tile's
+``clk`` pin at the same time (``clk_tile_289_1/Y`` at 190.0 ps, the tile's
+first clock buffer input at 192.8 ps flat, the pin at 192.9 ps on the
+view). From there the fast view's clock-to-output arc for ``egr_data[20]``
+is 254.6 ps, where the flat netlist reaches the spine's hold buffer input
+in 246.4 ps (439.2 ps); 8.2 ps of the gap lie in the tile's arc and the
+rest in the hold buffer's stage. A session of the flat design with these
+pins' arrivals (not part of ``make``) gave the flat figures. Why the view's
+arc is longer than the tile's own netlist at the same corner was not
+traced in this run. The shift misses are spine paths from the ``ing_tvalid`` input,
 which sign-off times at +5.9 ps or more.
 
 6. Views
