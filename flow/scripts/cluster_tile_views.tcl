@@ -39,15 +39,21 @@ set_propagated_clock [all_clocks]
 # behind its clk pin at SS, against 206 ps (tile-route-5 tree).
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
-estimate_parasitics -placement
+proc view_parasitics {} {
+  estimate_parasitics -placement
+}
+view_parasitics
 
 # ============================================================================
 # Views
 # ============================================================================
 
 file mkdir $::env(TILE_VIEWS)
-write_timing_model -scene $view_corner -library_name vmc_tile_$view_corner -cell_name vmc_tile \
-  $::env(TILE_VIEWS)/vmc_tile_$view_corner.lib
+set view_lib $::env(TILE_VIEWS)/vmc_tile_$view_corner.lib
+write_timing_model -scene $view_corner -library_name vmc_tile_$view_corner -cell_name vmc_tile $view_lib
+# Early and late clock-to-output arcs, measured at each load, as in the
+# routed tile's views
+source $::env(TILE_ROOT)/flow/scripts/view_outputs.tcl
 if {$view_corner eq "slow"} {
   source $::env(TILE_ROOT)/flow/scripts/tile_supply_pins.tcl
   write_abstract_lef -bloat_occupied_layers $::env(TILE_VIEWS)/vmc_tile.lef

@@ -14,7 +14,10 @@ if {[llength $::env(CORNERS)] != 1} {
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set view_corner $::env(CORNERS)
 read_db $::env(RESULTS_DIR)/6_final.odb
-read_spef $::env(RESULTS_DIR)/6_final.spef
+proc view_parasitics {} {
+  read_spef $::env(RESULTS_DIR)/6_final.spef
+}
+view_parasitics
 read_sdc $::env(TILE_ROOT)/constraints/vmc_tile_views.sdc
 
 file mkdir $::env(TILE_VIEWS)
@@ -29,4 +32,6 @@ if {$view_corner in {slow fast}} {
 }
 # Last, since it times the inputs from input delays of its own
 source $::env(TILE_ROOT)/flow/scripts/view_ocv.tcl
+# Early and late clock-to-output arcs, measured at each load
+source $::env(TILE_ROOT)/flow/scripts/view_outputs.tcl
 utl::info FLW 972 "tile views of the $view_corner corner written"
