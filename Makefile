@@ -16,6 +16,7 @@ CLUSTER_RESULTS := build/flow/cluster/results
 .PHONY: all ci function function-tile function-cluster \
         tile-place tile-check tile-early cluster-synth cluster-place cluster-early \
         tile-final cluster-final signoff signoff-tile signoff-cluster signoff-tile-run signoff-cluster-run cluster-final-run \
+        cluster-eco-start cluster-eco-run signoff-cluster-eco-run \
         own-checks own-checks-cases
 
 all: model function tile-place cluster-place
@@ -102,6 +103,25 @@ signoff-tile: tile-final
 
 signoff-cluster: cluster-final signoff-tile
 	$(MAKE) --no-print-directory signoff-cluster-run
+
+# An ECO on a routed cluster: cluster-eco-start keeps the routed database
+# that it starts from, the start that signoff/vmc_cluster_eco.toml's frozen
+# table names, and is kept once made; cluster-eco-run runs the cluster's ECO
+# stage again on that routing with the tile views as they now stand, then
+# the final stages. Neither is part of make signoff, which lays the cluster
+# out from the start.
+ECO_START := build/eco/vmc_cluster_start.odb
+
+cluster-eco-start:
+	@test -f build/flow/cluster/results/5_2_route.odb || { echo "cluster-eco-start: no routed cluster"; exit 1; }
+	@if [ -f $(ECO_START) ]; then echo "cluster-eco-start: $(ECO_START) kept"; \
+	 else mkdir -p $(dir $(ECO_START)) && cp build/flow/cluster/results/5_2_route.odb $(ECO_START); fi
+
+cluster-eco-run: cluster-eco-start
+	$(MAKE) -C flow/cluster eco-again
+
+signoff-cluster-eco-run:
+	$(SIGNOFF) run signoff/vmc_cluster_eco.toml -j $(CLUSTER_JOBS) -D tile_views=build/flow/tile/views
 
 # The sign-off runs alone, on whatever final databases stand
 signoff-tile-run:

@@ -128,6 +128,51 @@ puts "$label: every loaded net annotated ($floating drivers without a load)"
 # The clock tree is built from the clock tree stage on, and the SDC then
 # measures port budgets from the propagated mean arrival.
 set ::clock_tree_built [expr {![string match {[123]_*} $::env(CHECKS_STAGE)]}]
+
+# The port budgets count from the cluster register nearest the mean clock
+# arrival of the cluster's own registers. Sign-off times the cluster with
+# the tiles as views, so its helper counts the spine's registers alone;
+# here the tiles' registers are leaf cells as well, and the helper took one
+# of theirs: in shift at FF, a register of tile 0 at 371.5 ps early, where
+# sign-off's reference was a spine register, and two spine paths from
+# ing_tvalid read -0.7 ps flat against +5.9 ps at sign-off (release-1.3).
+# The helper's own measurement is kept, with the tiles' registers left out
+# of the mean and of the choice.
+proc cluster_port_reference {clock} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  if {![dict size $means]} {
+    return [list -clock $name]
+  }
+  set spine {}
+  set times {}
+  dict for {pin corners} $pins {
+    if {[string match gen_tile* [get_full_name $pin]]} continue
+    dict set spine $pin $corners
+    dict for {corner time} $corners {
+      dict lappend times $corner $time
+    }
+  }
+  if {![dict size $spine]} {
+    fail "$::label: $name reaches no register outside the tiles"
+  }
+  set means [dict map {corner values} $times {expr {[tcl::mathop::+ {*}$values] / [llength $values]}}]
+  set ranked {}
+  dict for {pin corners} $spine {
+    set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $rising $name]} continue
+    set off 0
+    dict for {corner time} [dict get $rising $name] {
+      set off [expr {max($off, abs($time - [dict get $means $corner]))}]
+    }
+    lappend ranked [list $off [get_full_name $pin] $pin]
+  }
+  if {![llength $ranked]} {
+    fail "$::label: $name reaches every register outside the tiles inverted"
+  }
+  lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] off label pin
+  puts "$::label: $name budgets count from $label"
+  return [list -clock $name -reference_pin $pin]
+}
 if {[catch {source $::env(CHECKS_SDC)} message]} {
   fail "$label: $::env(CHECKS_SDC): $message"
 }

@@ -20,8 +20,7 @@ if {!$::clock_tree_built && !$ideal} {
 # Arrivals
 # =============================================================================
 
-# The mean is the one that the SDC's port budgets count from, over every
-# register of clk.
+# The mean is taken flat, over every register of clk, the tiles' too.
 set mean [mean_clock_arrival clk]
 
 # The registers on a path from an input or to an output of the lane,

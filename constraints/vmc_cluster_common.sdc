@@ -69,8 +69,17 @@ while {[file type $signoff_command] eq "link"} {
 }
 source [file join [file dirname [file dirname $signoff_command]] sdc.tcl]
 
-set core_clock [at_mean_arrival clk]
-set ring_clock [at_mean_arrival ring_clk]
+# The register is the cluster's own, nearest the mean of its own registers;
+# the tiles' registers lie inside their views and are not counted. Flat
+# timing, where they are leaf cells too, defines cluster_port_reference
+# itself so as to leave them out in the same way (checks/flat_design.tcl).
+if {[info commands cluster_port_reference] eq ""} {
+  proc cluster_port_reference {clock} {
+    return [at_mean_arrival $clock]
+  }
+}
+set core_clock [cluster_port_reference clk]
+set ring_clock [cluster_port_reference ring_clk]
 
 # lane ports, buffered only, each core adjacent
 set lane_inputs  [get_ports -filter "direction == input"  lane_*]

@@ -380,15 +380,39 @@ input delay of 0 ps, and adds the difference to each arc
 (``flow/scripts/view_ocv.tcl``). It first checks that the timing without
 the derates gives every written arc to 0.01 ps, and stops otherwise. On
 the tile of release-1.1 the derate adds up to 27.9 ps to a setup arc and
-24.6 ps to a hold arc at SS, and 18.1 ps and 16.0 ps at FF. The
-clock-to-output arcs are whole cell arcs, which a top derates itself, and
-stay as written. Read on release-1.1's routed cluster, ``lane_rsp_ready``
-of gen_tile[2] has +27.0 ps of setup at SS on the views without the
-derate and +2.8 ps with it, where flat timing of both netlists reads
--13.6 ps; the 16 ps left between the two are the port budgets' reference,
-the spine's mean register arrival in the cluster's own timing, which
-leaves the tiles out, and the mean over every register, the tiles'
-included, in flat timing.
+24.6 ps to a hold arc at SS, and 18.1 ps and 16.0 ps at FF. Read on
+release-1.1's routed cluster, ``lane_rsp_ready`` of gen_tile[2] has
++27.0 ps of setup at SS on the views without the derate and +2.8 ps with
+it, where flat timing of both netlists read -13.6 ps.
+
+Each clock-to-output arc is given twice, with a late and an early table.
+``write_timing_model`` writes the late arrival at the port alone, and a
+reader takes one table for early and late paths alike, so that a top's
+hold on paths out of the block was timed from the late arrival. On the
+tile of release-1.3 at FF, ``egr_data[20]`` read 267.8 ps in the view at
+5.76 fF against 254.6 ps early through the tile's netlist; the tile's own
+clock tree stands 11 ps apart early and late at its registers, since
+Liberty gives each pin a capacitance range. The view writer therefore
+times every output at each load of its arc's table, with the parasitics
+read again at each load, writes the late arrivals and slews into the
+arc's tables and adds an early arc beside it
+(``flow/scripts/view_outputs.tcl``). A late path takes the later of the
+two arcs and an early path the earlier. Both carry a condition that always
+holds, ``test_mode | !test_mode`` and ``!test_mode | test_mode``: OpenSTA
+keeps only the first of two arcs alike in all else, and where one arc has
+a condition that holds under case analysis and the other none, it takes
+the conditioned one alone, for late paths too. The writer then reads the
+written file back and stops (FLW-1013) where an output's earliest arc
+gives more than its early arrival, or its latest arc less than its late
+one, at any load of the table; release-1.3's FF view of the tile fails it
+on 20,203 of 20,412 values, by up to 155.9 ps early on
+``lane_rsp_data[447]``. The clock-to-output arcs are whole cell arcs, which
+a top derates itself.
+
+A top's port budgets count from the register nearest the mean clock
+arrival of the top's own registers. In the cluster's timing on the tile
+views, the tiles' registers lie inside the views and are not counted; the
+project's flat timing leaves them out of the mean in the same way.
 
 The cluster's views stand in ``build/views/cluster/`` under the same names
 with ``vmc_cluster`` in place of ``vmc_tile`` (``vmc_cluster.gds`` to

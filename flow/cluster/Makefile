@@ -60,7 +60,7 @@ ORFS = cd $(ROOT) && $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile 
          NUM_CORES=$(NUM_CORES) \
          DONT_USE_CELLS='$(DONT_USE)'
 
-.PHONY: all views synth floorplan global_place place cts route eco final gds \
+.PHONY: all views synth floorplan global_place place cts route eco eco-again final gds \
         image image-routed clean orfs-%
 
 all: route eco final image-routed
@@ -107,7 +107,7 @@ route:
 # untouched pin (DRT-1231, cluster-route-8), so every net is routed again.
 ECO_STAMP := $(WORK)/results/5_2_route_eco.done
 
-eco: route
+define ECO_STAGE
 	if [ ! -f $(ECO_STAMP) ] || [ $(WORK)/results/5_2_route.odb -nt $(ECO_STAMP) ]; then \
 	  cd $(ROOT) && openroad -exit -no_init -python flow/scripts/v1_corner_scan.py \
 	    $(WORK)/results/5_2_route.odb $(WORK)/results/5_2_route_v1.txt && \
@@ -120,6 +120,22 @@ eco: route
 	    $(WORK)/results/5_2_route.odb $(WORK)/results/5_2_route_eco_v1.txt && \
 	  touch $(ECO_STAMP); \
 	fi
+endef
+
+eco: route
+	$(ECO_STAGE)
+
+# The ECO stage again on the routed database as it stands, with the tile
+# views as they now stand, then fill, the final report, the GDS and the
+# picture. Each ORFS step runs without ORFS's checks of the earlier
+# stages, since synthesis depends on the tile views, which are newer than
+# the routing.
+eco-again:
+	rm -f $(ECO_STAMP)
+	$(ECO_STAGE)
+	$(ORFS) do-5_3_fillcell do-5_route do-finish do-gds
+	cd $(ROOT) && openroad -exit -no_init -python flow/scripts/cluster_image.py --wires \
+	  $(WORK)/results/6_final.odb $(WORK)/reports/vmc_cluster_routed.png
 
 # Fill, the final report and the GDS with the tiles' own merged in
 final: eco
