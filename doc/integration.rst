@@ -424,37 +424,38 @@ the three SPEF files of a level carry the same extraction.
 11. Open items
 ==============
 
-The design is not signed off. In release-1.3, the layout run of the
-line-count limit, the tile's sign-off reads SIGNOFF PASS and the
-cluster's, on that tile's views, passes every check but the LVS wells
-item, which stays open as a tool row, and the record, whose figures were
-taken from this run. The open items are given in the following table.
-Timing figures are sign-off's or the flat run's, with extracted
-parasitics. The project's own wells check finds every well at a tap of its
-own level, so the LVS item stands as a tool row.
+The design is not signed off. In release-1.4, an ECO on release-1.3's
+routed cluster with the tile views' early clock-to-output arcs, the tile's
+sign-off (release-1.3's layout) reads SIGNOFF PASS and the cluster's, on
+that tile's views, passes every check but the LVS wells item, which stays
+open as a tool row; flat timing of both levels passes in every mode. The
+open items are given in the following table. Timing figures are
+sign-off's or the flat run's, with extracted parasitics. The project's own
+wells check finds every well at a tap of its own level, so the LVS item
+stands as a tool row.
 
 =====================  ==================================================  ==========  ===============
 Item                   Figure                                              Limit       Run
 =====================  ==================================================  ==========  ===============
-Cluster LVS wells      9,760 n-wells read without a tap, all inside the    tool row    release-1.3
+Cluster LVS wells      9,760 n-wells read without a tap, all inside the    tool row    release-1.4
                        tiles, whose taps the check does not look into
-Flat hold at FF        func and mbist: -4.6 ps on four egress buffer       >= 0        release-1.3
-                       entries fed by the tiles' ``egr_data`` registers;
-                       shift: -0.7 ps on two ingress skid registers from
-                       ``ing_tvalid``; the cluster's sign-off on the
-                       tile's views reads +5.9 ps
-Port registers, flat   6 of 13,670 outside 45 ps of the mean at SS,        45 ps       release-1.3
-                       worst 49.7 ps early, lane-port head gates of
-                       tiles 1, 2, 5 and 6
-Tile port budgets      the cluster exceeds 5,313 of 10,801 tile pin        budgets     release-1.3
-                       budgets at SS and 5,742 of 10,744 at FF in func,    of the
+Views against flat     110 of 2,623 tile-to-spine endpoints under 50 ps    no more     release-1.4
+                       of hold slack at FF read up to 3.4 ps more slack    slack than
+                       on the tile's views than flat; flat passes          flat
+Layout run             ``make signoff`` from a clean checkout with the     --          --
+                       new views not run; the cluster is release-1.3's
+                       routing after the ECO
+Port registers, flat   6 of 13,670 outside 45 ps of the mean at SS,        45 ps       release-1.4
+                       worst 50.1 ps early, lane-port head gates
+Tile port budgets      the cluster exceeds 5,043 of 10,872 tile pin        budgets     release-1.4
+                       budgets at SS and 4,860 of 10,861 at FF in func,    of the
                        all on inputs; every output budget holds            tile
-Tile insertion         261.8 ps at SS                                      200 ps      release-1.3
-Cluster latency        latest register 611.0 ps at SS, a spine egress      450 ps      release-1.3
-                       buffer entry; tile registers up to 581.4 ps
+Tile insertion         261.8 ps at SS                                      200 ps      release-1.4
+Cluster latency        latest register 609.9 ps at SS, a spine egress      450 ps      release-1.4
+                       buffer entry; tile registers up to 581.3 ps
 =====================  ==================================================  ==========  ===============
 
-The cluster's DRC deck ran on 647 of its 3,234 windows and the tile's on 69
-of 342, drawn by sign-off; the other windows were not run. The ring_clk
+In release-1.3 the cluster's DRC deck ran on 647 of its 3,234 windows and
+the tile's on 69 of 342, drawn by sign-off; the other windows were not run. The ring_clk
 means of the tiles differed by up to 89 ps at FF in release-1.1 (187.0 to 275.6 ps), which
 the ring's 2.25 ns budgets absorb.
