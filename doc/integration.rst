@@ -38,7 +38,7 @@ Tile                            179.28 x 181.71 um, 32,577 um2                  
 Tile pitch, channels            189.216 um, 9.936 um                             release-1.0
 Spine, lane strips              39.69 um, 6.21 um                                release-1.0
 Signal pins                     9,562                                            release-1.0
-Placed cells                    415,090 with the tiles, 45,522 in the spine      release-1.3
+Placed cells                    415,595 with the tiles, 46,027 in the spine      release-1.4
 MBIST run                       5,151 cycles, 256 SRAMs, none failing            release-1.0
 ==============================  ===============================================  ===============
 
@@ -135,7 +135,7 @@ Drop in the cluster grid           2.0%        VDD 0.590%, VSS 0.662%          r
 Drop of both levels, worst rails   3%          1.28%                           release-1.3
 Tile power                         --          194.6 mW, of which 163.5 mW     release-1.3
                                                the SRAMs' Liberty
-Cluster power                      --          1,567.7 mW                      release-1.3
+Cluster power                      --          1,567.8 mW                      release-1.4
 =================================  ==========  ==============================  ===============
 
 4. Clocks
@@ -159,8 +159,8 @@ table, as sign-off's clocks check reads it with extracted parasitics.
 ============  ===================  ========  ========  ========  ===============
 Clock         Level                SS        TT        FF        Run
 ============  ===================  ========  ========  ========  ===============
-``clk``       cluster              560.3 ps  460.1 ps  407.8 ps  release-1.3
-``ring_clk``  cluster              334.8 ps  255.5 ps  216.8 ps  release-1.3
+``clk``       cluster              560.1 ps  459.9 ps  407.6 ps  release-1.4
+``ring_clk``  cluster              335.9 ps  256.4 ps  217.6 ps  release-1.4
 ``clk``       tile                 261.8 ps  218.9 ps  198.2 ps  release-1.3
 ``ring_clk``  tile                 64.6 ps   50.0 ps   42.9 ps   release-1.3
 ============  ===================  ========  ========  ========  ===============
