@@ -7,7 +7,9 @@
 # measured here at the slow corner, and delay buffers go in at the head of
 # every branch that is early, first among the spine's branches and then
 # for the tile columns against the spine's mean less the tile's insertion
-# delay. Delay is only ever added.
+# delay. A branch never gets less delay than the builder gave it: only
+# the delay buffers put in here are taken out again, where a branch
+# overshoots.
 
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
@@ -19,31 +21,64 @@ set ::clock_delay_cell BUFx2_ASAP7_75t_SL
 set ::clock_delay_step 15.0
 
 # Buffers in series ahead of some input pins of one net, placed at the
-# first of them
+# first of them. Returns the buffers in the order of insertion, the last
+# one driving the pins.
 set ::clock_delays 0
 proc add_delay {iterms count cell} {
   lassign [[lindex $iterms 0] getAvgXY] found x y
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set inserted {}
   for {set index 0} {$index < $count} {incr index} {
     set pins [lmap iterm $iterms { sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }]
     insert_buffer -buffer_cell $cell -load_pins $pins \
       -buffer_name "clk_delay_$::clock_delays" -net_name "clk_delay_$::clock_delays" \
       -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
     incr ::clock_delays
+    # insert_buffer appends a number to the name that it is given, so the
+    # buffer is found as the pins' new driver
+    set driver [[[lindex $iterms 0] getNet] getFirstOutput]
+    if {$driver eq "NULL" || $driver eq ""} {
+      utl::error FLW 1022 "No driver on [[[lindex $iterms 0] getInst] getName] after its delay buffer."
+    }
+    lappend inserted [$driver getInst]
+  }
+  return $inserted
+}
+
+# Takes out a delay buffer, whose input net then drives its loads
+proc remove_delay {inst} {
+  set input  [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} { lappend loads $iterm }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  foreach iterm $loads {
+    $iterm connect $input
   }
 }
 
-# Pads every group up to target ps at the slow corner, or up to the latest
+# Brings every group to target ps at the slow corner, or to the latest
 # group's mean where target is "latest". A group is a list of input pins on
 # one net, ahead of which the delay goes in, and the sinks whose mean it
-# sets. The delay of one buffer is measured for each group after its first
-# round, and a group ends within half of it.
+# sets. Each group's step, the delay of one of its buffers, is measured
+# from its last change, and a group ends within half a step of the target.
+# A group below it gains as many whole steps as fit; one above it by more
+# than half a step loses its own buffers again. The first buffer ahead of a
+# clock gate on a long tap net also sharpens the gate's input slew and moves
+# the branch less than the next ones do: a pad that only ever added
+# buffers took its step from that first one and put 4 more on egress buffer
+# entries, which ended up to 40 ps past the target, 599.2 ps at the latest
+# register against a spine mean of 557.1 ps (cluster-cts-7).
 proc pad_groups {groups target label {cell ""} {first_step ""}} {
   if {$cell eq ""} { set cell $::clock_delay_cell }
   if {$first_step eq ""} { set first_step $::clock_delay_step }
   set steps    {}
   set previous {}
-  for {set round 0} {$round < 4} {incr round} {
+  set buffers  {}
+  for {set round 0} {$round < 8} {incr round} {
     estimate_parasitics -placement
     set means {}
     dict for {key group} $groups {
@@ -52,25 +87,41 @@ proc pad_groups {groups target label {cell ""} {first_step ""}} {
     if {$target eq "latest"} {
       set target [tcl::mathfunc::max {*}[dict values $means]]
     }
-    set added 0
+    set added   0
+    set removed 0
     dict for {key group} $groups {
       set mean [dict get $means $key]
       if {[dict exists $previous $key]} {
-        lassign [dict get $previous $key] old count
-        if {$count} { dict set steps $key [expr {max(5.0, ($mean - $old) / $count)}] }
+        lassign [dict get $previous $key] old change
+        if {$change} { dict set steps $key [expr {max(5.0, ($mean - $old) / $change)}] }
       }
-      set step  [expr {[dict exists $steps $key] ? [dict get $steps $key] : $first_step}]
-      set count [expr {max(0, int(round(($target - $mean) / $step)))}]
-      if {$count} {
-        add_delay [lindex $group 0] $count $cell
-        incr added $count
+      set step [expr {[dict exists $steps $key] ? [dict get $steps $key] : $first_step}]
+      set own  [expr {[dict exists $buffers $key] ? [dict get $buffers $key] : {}}]
+      set change 0
+      if {$target - $mean > $step / 2.0} {
+        set change [expr {max(1, int(floor(($target - $mean) / $step)))}]
+        dict set buffers $key [concat $own [add_delay [lindex $group 0] $change $cell]]
+        incr added $change
+      } elseif {$mean - $target > $step / 2.0 && [llength $own]} {
+        set count [expr {min([llength $own], max(1, int(round(($mean - $target) / $step))))}]
+        for {set index 0} {$index < $count} {incr index} {
+          remove_delay [lindex $own end]
+          set own [lrange $own 0 end-1]
+        }
+        dict set buffers $key $own
+        set change [expr {-$count}]
+        incr removed $count
       }
-      dict set previous $key [list $mean $count]
+      dict set previous $key [list $mean $change]
     }
-    utl::info FLW 981 [format "%s, round %d: %d delay buffers, target %.1f ps, means %.1f to %.1f ps" \
-      $label $round $added $target [tcl::mathfunc::min {*}[dict values $means]] [tcl::mathfunc::max {*}[dict values $means]]]
-    if {!$added} break
+    utl::info FLW 981 [format "%s, round %d: %d delay buffers added, %d taken out, target %.1f ps, means %.1f to %.1f ps" \
+      $label $round $added $removed $target [tcl::mathfunc::min {*}[dict values $means]] [tcl::mathfunc::max {*}[dict values $means]]]
+    if {!$added && !$removed} return
   }
+  estimate_parasitics -placement
+  set means [lmap {key group} $groups { mean_arrival [lindex $group 1] slow }]
+  utl::warn FLW 1023 [format "%s: still changing after %d rounds, means %.1f to %.1f ps against %.1f ps" \
+    $label $round [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means] $target]
 }
 
 # ============================================================================

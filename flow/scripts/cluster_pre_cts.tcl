@@ -39,8 +39,13 @@ proc clock_buffer {name master x y input} {
 }
 
 # Repeaters from x0 to x1 along y, at most segment apart, the last one at
-# x1. Returns the net of the last one.
+# x1. Returns the net of the last one, or the input where x1 is within a
+# micron of x0. The trunk ends over the middle of the spine, where the tile
+# branch and the spine branch each began with a stage of no length: a
+# BUFx24 within 1 um of the one before it, about 20 ps in series that
+# neither branch needs (cluster-cts-4, cluster-cts-7).
 proc clock_line {name master x0 x1 y segment input} {
+  if {abs($x1 - $x0) < 1.0} { return $input }
   set stages [expr {max(1, int(ceil(abs($x1 - $x0) / $segment)))}]
   set net $input
   for {set stage 1} {$stage <= $stages} {incr stage} {
