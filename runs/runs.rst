@@ -21,7 +21,9 @@ checkout of commits 67d565f, 5b78809, 3af2242 and (in two starts)
 runs/release-1.3.rst, with one row for each level. release-1.4, the
 cluster's ECO stage run again on release-1.3's routing with the tile
 views' early clock-to-output arcs (commit 08825ee), is recorded in
-runs/release-1.4.rst; its tile is release-1.3's. The ECO-stage rows of
+runs/release-1.4.rst; its tile is release-1.3's. release-1.5, the steps
+of ``make signoff`` at commit b4bce38 with the mended clock balance, is
+recorded in runs/release-1.5.rst. The ECO-stage rows of
 cluster-route-10 and -11 give the stage's estimate after its repair; both
 runs were stopped in detailed routing. cluster-route-13 ran the repair alone.
 
@@ -76,6 +78,9 @@ release-1.2 cluster    f18819a    sign-off      +24.6     0         +3.1      0 
 release-1.3 tile       2f8cd5b    sign-off      +70.5     0         +7.4      0         0         18,472
 release-1.3 cluster    2f8cd5b    sign-off      +9.7      0         +5.9      0         0         --
 release-1.4 cluster    2f8cd5b    ECO sign-off  +10.3     0         +9.0      0         0         --
+cluster-cts-7          2f8cd5b    clock tree    --        --        --        --        --        --
+release-1.5 tile       2f8cd5b    sign-off      +70.5     0         +7.4      0         0         18,472
+release-1.5 cluster    2f8cd5b    sign-off      +15.9     0         +5.4      0         0         --
 =====================  =========  ============  ========  ========  ========  ========  ========  ============
 
 The area column gives the placed design area (cells, taps and SRAMs) where

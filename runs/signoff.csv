@@ -6,19 +6,19 @@ vmc_cluster,bench_mbist_failures,0
 vmc_cluster,bench_mbist_macros,256
 vmc_cluster,bench_read_latency,6
 vmc_cluster,bench_write_to_read,1
-vmc_cluster,cell_area_um2,6978.12
+vmc_cluster,cell_area_um2,6919.17
 vmc_cluster,core_area_um2,317532
 vmc_cluster,die_area_um2,318808
 vmc_cluster,excepted_endpoints,1388
 vmc_cluster,exceptions,12
-vmc_cluster,hold_slack_ns,0.005874
+vmc_cluster,hold_slack_ns,0.005357
 vmc_cluster,max_delays_ns,5.9042
 vmc_cluster,period_ns,0.9042
-vmc_cluster,power_mw,1567.73
-vmc_cluster,setup_slack_ns,0.009659
+vmc_cluster,power_mw,1567.63
+vmc_cluster,setup_slack_ns,0.015914
 vmc_cluster,synth_cells,20984
 vmc_cluster,timed_endpoints,73374
-vmc_cluster,wire_length_um,803830
+vmc_cluster,wire_length_um,798376
 vmc_tile,bench_fft_cycles,1590
 vmc_tile,bench_lane_stall_cycles,0
 vmc_tile,bench_read_latency,6

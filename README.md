@@ -19,43 +19,33 @@ channels between the tiles. The tile's own picture, of the same run, is
 
 ## Status
 
-**The design is not signed off.** release-1.4 (`runs/release-1.4.rst`) is
-an ECO on release-1.3's routed cluster (`runs/release-1.3.rst`; RTL of
-commit 2f8cd5b). The tile's views now give each clock-to-output arc an
-early table beside the late one that `write_timing_model` writes (commit
-febac0d): the late one alone had let the cluster's hold repair and
-sign-off time paths out of a tile up to 155.9 ps late at FF, which hid
-release-1.3's flat hold misses. The cluster's ECO stage was run again on
-release-1.3's routing with the new views (`make cluster-eco-run` at commit
-08825ee; 496 hold buffers), and signed off with
-`signoff/vmc_cluster_eco.toml`, the cluster's own configuration with a
-frozen table against that routing. `vmc_tile`, release-1.3's layout, reads
-SIGNOFF PASS (29 checks passed; setup +70.5 ps at SS, hold +7.4 ps at FF).
-`vmc_cluster` reads SIGNOFF OPEN on its `lvs` `tool:` row alone (30 checks
-passed, frozen among them; setup +10.3 ps at SS, hold +9.0 ps at FF), and
-`make wells` stands in for that row and passes. `make signoff` from a clean
-checkout of 08825ee, which lays the cluster out again from synthesis with
-the new views, has not been run.
-
-Flat timing of both levels now passes in every mode (hold +7.4 ps at FF,
-setup +8.0 ps at SS); it reads the port budgets' reference register and
-the ICG cells as the cluster's sign-off does (commit 08825ee). The own
-checks that `signoff` does not make fail on the flat port-register window,
-the tile port budgets and both clock-latency caps, as listed below. Every
-hold-buffer share passes (tile 4.77%, spine 9.41%, cluster with its tiles
-5.27%).
+**The design is not signed off.** release-1.5 (`runs/release-1.5.rst`) is
+a new layout of both levels from the RTL of commit 2f8cd5b, run as the
+steps of `make signoff` in a clean clone of commit b4bce38, with the
+cluster's clock balance of commit f3006f6: the balance now takes its own
+delay buffers out again where a spine branch overshoots, which had put
+egress buffer entries up to 40 ps late (`runs/cluster-cts-7.rst`), and
+the trunk drives the tile and spine branches without a stage of no length.
+`vmc_tile` reads SIGNOFF PASS (29 passed; setup +70.5 ps at SS, hold
++7.4 ps at FF). `vmc_cluster` reads SIGNOFF OPEN on its `lvs` `tool:` row
+alone (28 passed, run with `--record`; setup +15.9 ps at SS, hold +5.4 ps
+at FF), and `make wells` stands in for that row and passes. Flat timing
+passes in every mode (hold +7.1 ps at FF). The cluster's latest register
+reads 557.6 ps at SS (609.9 ps in release-1.4, 589.0 ps in release-1.2);
+the tile insertion stays 261.8 ps. The ECO of release-1.4
+(`make cluster-eco-run`, `signoff/vmc_cluster_eco.toml`) is no longer
+used by this layout; it runs at commit 08825ee.
 
 The open items, each with its row in `signoff/pending`:
 
 | Item | Figure | Limit | Run |
 |---|---|---|---|
 | Cluster LVS wells | `tool:` row: the check reads 9,760 n-wells inside the tiles without the tiles' taps; `make wells` stands in and passes (1,453 tile wells, 3,488 cluster wells) | -- | release-1.4 |
-| Views against flat | 110 of 2,623 tile-to-spine endpoints under 50 ps of hold slack at FF read up to 3.4 ps more slack on the tile's views than flat (each arc measured with its load lumped at the tile's pin); flat timing passes on all | no more slack than flat | release-1.4 |
-| Layout run | `make signoff` from a clean checkout with the new views not run; the signed-off cluster is release-1.3's routing after the ECO | -- | -- |
-| Port registers, flat | 6 of 13,670 outside the window at SS, worst 50.1 ps early, lane-port head gates; FF passes (best: 6, 49.7 ps in release-1.3) | 45 ps | release-1.4 |
-| Tile port budgets | the cluster exceeds 5,043 of 10,872 tile pin budgets at SS and 4,860 of 10,861 at FF in func, all on inputs (release-1.2: 5,155 and 5,200) | the tile's budgets | release-1.4 |
-| Tile insertion | 261.8 ps at SS, release-1.3's tile (best 261.2 ps in release-1.2, of which 80.0 ps up to the tree roots and 46 ps in the 88 um port net) | 200 ps | release-1.4 |
-| Clock latency | latest register 609.9 ps at SS, a spine egress buffer entry behind its gated tree; tile registers up to 581.3 ps (best 589.0 ps in release-1.2) | 450 ps | release-1.4 |
+| Views against flat | not compared on release-1.5; in release-1.4, 110 of 2,623 tile-to-spine endpoints under 50 ps of hold slack at FF read up to 3.4 ps more slack on the tile's views than flat | no more slack than flat | release-1.4 |
+| Port registers, flat | 5 of 13,670 outside the window at SS, worst 51.7 ps early, a lane-port head gate (release-1.4: 6, 50.1 ps) | 45 ps | release-1.5 |
+| Tile port budgets | the cluster exceeds 5,015 of 10,757 tile pin budgets at SS and 6,464 of 10,793 at FF in func (release-1.4: 5,043 and 4,860) | the tile's budgets | release-1.5 |
+| Tile insertion | 261.8 ps at SS, the tile laid out as in release-1.3 (best 261.2 ps in release-1.2); the tree step's estimate on the new placement is 0.6 ps later, and the ECO stage's routing takes 1.2 ps off | 200 ps | release-1.5 |
+| Clock latency | latest register 557.6 ps at SS, a tile register behind gen_tile[5]; the spine's latest 548.5 ps | 450 ps | release-1.5 |
 
 The RTL is frozen at commit a058eca. Since then, an RTL change needs a
 reason from a report, a review or a failing test. The RTL of commit
@@ -73,26 +63,26 @@ for the line-count change: it was taken through a new layout run.
 
 ## Targets and results
 
-Every figure below comes from release-1.4 (RTL of commit 2f8cd5b;
-release-1.3's layout, `make signoff` from a clean checkout at commit
-f45b620, with the cluster's ECO stage run again at commit 08825ee), read
-from its sign-off reports or its own checks; figures of the tile alone are
-release-1.3's layout, signed off again in release-1.4. Timing is with
-extracted parasitics.
+Every figure below comes from release-1.5 (RTL of commit 2f8cd5b, flow
+of commit b4bce38), read from its sign-off reports or its own checks,
+for the rows of sign-off, cluster timing, flat timing, clock latency,
+insertion, port registers, tile budgets and hold buffers; the tile is laid
+out as in release-1.3. The other rows give release-1.4's figures and were
+not read again. Timing is with extracted parasitics.
 
 | Target | Limit | Measured in release-1.4 | From |
 |---|---|---|---|
 | Tile setup at SS with 5% OCV | 904.2 ps, WNS >= 0 | +70.5 ps | tile sign-off, slack |
 | Tile hold at FF | >= 0 | +7.4 ps | tile sign-off, slack |
-| Cluster setup at SS | WNS >= 0 | +10.3 ps (on the tile's views) | cluster sign-off, slack |
-| Cluster hold at FF | >= 0 | +9.0 ps (on the tile's views, with early and late clock-to-output arcs) | cluster sign-off, slack |
-| Flat timing across both levels | met in all modes | met: hold +7.4 ps at FF (tile to spine +13.3 ps) and +32.9 ps at SS, setup +8.0 ps at SS, in func, mbist and shift | `make flat-timing` |
-| Tile port budgets | the tile's budgets | the cluster exceeds 5,043 of 10,872 tile pin budgets at SS and 4,860 of 10,861 at FF in func, all on inputs | `make tile-budgets` |
+| Cluster setup at SS | WNS >= 0 | +15.9 ps (on the tile's views) | cluster sign-off, slack |
+| Cluster hold at FF | >= 0 | +5.4 ps (on the tile's views) | cluster sign-off, slack |
+| Flat timing across both levels | met in all modes | met: hold +7.1 ps at FF, setup +15.5 ps at SS, in func, mbist and shift | `make flat-timing` |
+| Tile port budgets | the cluster exceeds 5,015 of 10,757 tile pin budgets at SS and 6,464 of 10,793 at FF in func (release-1.4: 5,043 and 4,860) | the tile's budgets | release-1.5 |
 | Tile insertion delay | at most 200 ps | 261.8 ps at SS, 218.9 at TT, 198.2 at FF (mean register arrival) | tile sign-off, clocks; `make targets` |
-| Clock latency from `clk` | at most 450 ps to any register | 609.9 ps at SS (a spine egress buffer entry; tile registers up to 581.3 ps) | `make targets` |
+| Clock latency from `clk` | at most 450 ps to any register | 557.6 ps at SS (a tile register behind gen_tile[5]; spine up to 548.5 ps) | `make targets` |
 | Tile clock slew | at most 60 ps at TT | 51.9 ps | tile sign-off, clocks |
 | Tile port registers | within 45.2 ps of the mean | 37.2 ps at SS, none of 1,958 over | tile sign-off, clocks |
-| Port registers at the cluster | within 45 ps of the mean | 6 of 13,670 outside at SS (worst 50.1 ps early); none at FF | `make port-arrivals` |
+| Port registers at the cluster | within 45 ps of the mean | 5 of 13,670 outside at SS (worst 51.7 ps early) | `make port-arrivals` |
 | Stream line counts | 257 to 511 act as 256 | 256 lines sent or written for counts of 257, 300, 384 and 511, `egr_tlast` on line 255, the buffer returned after it | benches, `streams` and `long_lines` |
 | Read latency | at most 7 cycles | 6 at the tile and at the cluster pins | benches, workload |
 | Write readable after | at most 5 cycles | 1 | benches, workload |
@@ -110,13 +100,13 @@ extracted parasitics.
 | Plain channels between tiles | at most 10 um | 9.936 um | `make targets` |
 | SLVT share | at most 35% of cells | 9.7% (tile), 8.7% (spine), 9.6% (cluster with its tiles) | `make targets` |
 | Scan chains | at most 400 flops | 280 chains of 98 to 324 flops | `make targets` |
-| Hold buffers, every stage's | under 10% of cell area | 4.77% (tile: 4,716 from repair, 18 from the branch hold), 9.41% (spine: 9,059 from repair), 5.27% (cluster with its tiles) | `make targets` |
+| Hold buffers, every stage's | under 10% of cell area | 4.77% (tile), 7.97% (spine: 7,562 from repair), 5.11% (cluster with its tiles) | `make targets` |
 | Size | about 204,000 placed cells | 415,595 placed cells with the tiles' (8 x 46,196 in the tile, 46,027 in the spine) | sign-off size, `make targets` |
 | Static IR drop | 1.0% tile, 2.0% cluster, 3% in all | tile VDD 0.617%, VSS 0.547%; cluster 0.66% at most; 1.28% in all | sign-off ir, `make targets` |
 | Clock slew and port skew at the cluster | 60 ps, 45.2 ps | 40.4 ps, 18.9 ps | cluster sign-off, clocks |
 | DRC | no marker | none in the tile or the cluster | sign-off drc |
 | Power | -- | tile 194.6 mW at TT on the workload; cluster 1,567.8 mW | sign-off power |
-| Sign-off | SIGNOFF PASS on both levels | tile PASS; cluster OPEN on the lvs `tool:` row alone (`make signoff-cluster-eco-run`, frozen passed: 505 cells added, 2 resized, none moved) | `make signoff-tile-run`, `make signoff-cluster-eco-run` |
+| Sign-off | SIGNOFF PASS on both levels | tile PASS; cluster OPEN on the lvs `tool:` row alone | `signoff run` on each level |
 
 ## Building
 
