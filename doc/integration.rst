@@ -424,11 +424,11 @@ the three SPEF files of a level carry the same extraction.
 11. Open items
 ==============
 
-The design is not signed off. In release-1.4, an ECO on release-1.3's
-routed cluster with the tile views' early clock-to-output arcs, the tile's
-sign-off (release-1.3's layout) reads SIGNOFF PASS and the cluster's, on
-that tile's views, passes every check but the LVS wells item, which stays
-open as a tool row; flat timing of both levels passes in every mode. The
+The design is not signed off. In release-1.5, a new layout of both levels,
+the tile's sign-off reads SIGNOFF PASS and the cluster's, on that tile's
+views, passes every check but the LVS wells item, which stays open as a
+tool row; flat timing of both levels passes in every mode. Rows that name
+release-1.4 were not read again in release-1.5. The
 open items are given in the following table. Timing figures are
 sign-off's or the flat run's, with extracted parasitics. The project's own
 wells check finds every well at a tap of its own level, so the LVS item
@@ -442,17 +442,14 @@ Cluster LVS wells      9,760 n-wells read without a tap, all inside the    tool 
 Views against flat     110 of 2,623 tile-to-spine endpoints under 50 ps    no more     release-1.4
                        of hold slack at FF read up to 3.4 ps more slack    slack than
                        on the tile's views than flat; flat passes          flat
-Layout run             ``make signoff`` from a clean checkout with the     --          --
-                       new views not run; the cluster is release-1.3's
-                       routing after the ECO
 Port registers, flat   6 of 13,670 outside 45 ps of the mean at SS,        45 ps       release-1.4
                        worst 50.1 ps early, lane-port head gates
 Tile port budgets      the cluster exceeds 5,043 of 10,872 tile pin        budgets     release-1.4
                        budgets at SS and 4,860 of 10,861 at FF in func,    of the
                        all on inputs; every output budget holds            tile
-Tile insertion         261.8 ps at SS                                      200 ps      release-1.4
-Cluster latency        latest register 609.9 ps at SS, a spine egress      450 ps      release-1.4
-                       buffer entry; tile registers up to 581.3 ps
+Tile insertion         261.8 ps at SS                                      200 ps      release-1.5
+Cluster latency        latest register 557.6 ps at SS, a tile register;    450 ps      release-1.5
+                       spine registers up to 548.5 ps
 =====================  ==================================================  ==========  ===============
 
 In release-1.3 the cluster's DRC deck ran on 647 of its 3,234 windows and
